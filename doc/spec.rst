@@ -1,0 +1,764 @@
+Cromarty-MTC specification
+==========================
+
+Cromarty-MTC classifies the tracked objects of one area-scan camera on the belt
+sorter. It takes blob descriptors and 32x32x3 INT8 patches on a 128-bit stream,
+drops patches whose CRC-16 fails, associates each blob with one of up to 64
+tracks, runs a three-layer convolution on a 32-lane INT8 MAC engine to get a
+32-byte embedding, sums the embeddings of each track, and classifies a track
+when it crosses the exit line. Each result is a 64-bit record that joins a
+chain running through six abutted instances.
+
+The block is hardened flat as one ASAP7 macro, ``cromarty_mtc``, with nine
+SRAM macros. The port and register view is in the interface specification
+(doc/interface.rst). This document gives the function, the formats, the
+clocking and the floorplan.
+
+Data flow
+---------
+
+A packet passes the following stages in order.
+
+#. ``patch_ingress`` frames the packet, checks its CRC and length and writes
+   its 192 patch beats into the free half of the patch ping-pong
+   (``u_patch_ram0``, ``u_patch_ram1``).
+#. An accepted blob is associated by ``track_assoc`` against the 64 tracks.
+   It either claims a live track or reserves a free slot.
+#. ``conv_engine`` runs layers L1 to L3 on the patch and pools the result to a
+   32-byte embedding.
+#. ``track_update`` adds the embedding into the sums of the blob's track.
+#. At the end of each frame ``track_update`` sweeps all 64 tracks, and
+   ``exit_classify`` scales the sums of each exiting track by 1/n, runs the
+   head on ``conv_engine`` and queues a record.
+#. ``result_chain`` merges the local records into the chain, passing records
+   first.
+
+``ahb_slave`` and ``csr`` hold the weights, the requantization parameters, the
+thresholds and the counters.
+
+Stream packets
+--------------
+
+The stream carries one packet after another. ``patch_last`` marks the last beat
+(the trailer) of each packet. A beat is transferred when ``patch_valid`` and
+``patch_ready`` are both high at a rising edge of ``core_clk``.
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - type
+     - code
+     - beats
+     - content
+   * - blob
+     - 4'h1
+     - 194
+     - descriptor, 192 patch beats, trailer
+   * - frame end
+     - 4'h2
+     - 2
+     - descriptor, trailer
+
+.. list-table:: Descriptor beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [127:124]
+     - type
+     - 4'h1 blob, 4'h2 frame end; other codes are errors
+   * - [123:108]
+     - frame
+     - unsigned 16 bits, wraps
+   * - [107:94]
+     - centroid x
+     - unsigned Q12.2 pixels
+   * - [93:80]
+     - centroid y
+     - unsigned Q12.2 pixels
+   * - [79:72]
+     - box width
+     - pixels, carried for the host and not used
+   * - [71:64]
+     - box height
+     - pixels, carried for the host and not used
+   * - [63:0]
+     - reserved
+     - ignored
+
+Patch beats 1 to 192 carry the 3,072 bytes of the patch, row by row, with the
+R, G and B bytes of each pixel interleaved. Byte k of the patch, for pixel
+(row, col) and channel ch, is k = (row x 32 + col) x 3 + ch. It lies in beat
+1 + k / 16 at bits [127 - 8 (k mod 16) -: 8], so the first byte is the most
+significant. Patch bytes are signed INT8.
+
+The trailer carries the CRC in bits [15:0]. Bits [127:16] are ignored.
+
+CRC
+^^^
+
+The CRC is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1 (0x1021), an
+initial value of 0xFFFF, no reflection and no final XOR. It runs over every beat
+before the trailer, bit 127 of each beat first. The ASCII string ``123456789``
+gives 0x29B1. A packet passes when the CRC over its beats equals trailer bits
+[15:0].
+
+The 128-bit update follows "128-bit scrambling and CRC computations" (the
+parallel derivation): the contribution of the data beat is reduced to 16 bits
+in a pipeline stage of its own, and only the 16-bit state term stays in the
+feedback loop, so the loop is one XOR level of the state and the registered
+data term.
+
+Framing errors
+^^^^^^^^^^^^^^
+
+A packet ends at its trailer. It is dropped when
+
+* its CRC fails (``CRC_ERRORS`` counts it), or
+* its type is not blob or frame end, or its length differs from its type's
+  (``LENGTH_ERRORS`` counts it; a CRC failure of such a packet is not counted
+  again).
+
+A packet that runs past 194 beats without ``patch_last`` is consumed until its
+trailer and then dropped as a length error. A dropped packet changes no track,
+no frame number and no buffer content that is still in use.
+
+Frames
+^^^^^^
+
+``patch_ingress`` keeps the current frame number and a flag that says whether
+it is known. The flag is cleared by the core reset.
+
+* An accepted packet whose frame number differs from the current one, while
+  the current one is known, first inserts a frame end of the current frame.
+  ``FRAME_GAPS`` counts it. The test is an inequality, so a wrap of the frame
+  number does no harm and a lost frame-end packet cannot merge two frames.
+* An accepted blob then sets the current frame number to its own.
+* An accepted frame-end packet performs a frame end of its own frame and sets
+  the current frame number to its frame number plus one (modulo 2^16).
+
+Every frame end, sent or inserted, is one sweep and counts as one missed frame
+for each live track that no blob claimed.
+
+Ordering
+^^^^^^^^
+
+Accepted packets are processed in stream order. A frame end waits until every
+earlier blob has been associated, convolved and summed. The sweep then runs,
+and no later blob is associated until it ends. Every blob of a frame is
+therefore associated before any track updates.
+
+A packet may start only when a patch buffer is free. ``patch_ready`` is low
+from the first edge of the core reset, while ``CTRL.run`` is low at a packet
+boundary, and while both buffers are held by earlier blobs. Within a packet
+``patch_ready`` stays high. A frame-end packet also takes a buffer while it is
+received and frees it at its trailer.
+
+Association
+-----------
+
+Each track slot t (0 to 63) keeps in flops its predicted position (px, py),
+its measured position for the current frame (mx, my), and the flags ``live``,
+``reserved`` and ``claimed``. Positions are unsigned Q12.2.
+
+A blob enters the blob register of ``track_assoc`` and is associated as
+follows.
+
+#. The candidates are the slots that are live and not claimed.
+#. The distance is d = \|bx - px\| + \|by - py\| (L1, 15 bits unsigned).
+#. A candidate matches when d <= ``GATE``.
+#. The matching candidate with the least d wins, the lowest index on ties.
+#. The winner is claimed and takes (mx, my) = (bx, by).
+#. With no match, the lowest slot that is neither live nor reserved is
+   reserved and takes (mx, my) = (bx, by). A reserved slot is not a
+   candidate until the sweep makes it live, so no other blob of the frame can
+   match it.
+#. With no match and no free slot the blob is dropped. ``BLOBS_DROPPED``
+   counts it, and its patch is not convolved.
+
+The association pipeline has six stages:
+
+.. list-table:: Association pipeline
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - blob accepted into the blob register
+   * - 1
+     - blob broadcast to register copies near the slot groups
+   * - 2
+     - \|dx\| and \|dy\| for all slots
+   * - 3
+     - sum, gate and candidate mask
+   * - 4
+     - minimum over each group of eight slots
+   * - 5
+     - minimum over the eight groups
+   * - 6
+     - claim or reservation written, result issued
+
+``track_assoc`` accepts no blob until the claim of the previous one is
+written, so the claim of a blob is visible to the next one within 6 cycles of
+its acceptance. An assertion in ``track_assoc`` checks this bound in
+simulation.
+
+Track update
+------------
+
+Formats
+^^^^^^^
+
+.. list-table:: Track state
+   :header-rows: 1
+
+   * - field
+     - where
+     - format
+   * - px, py, mx, my
+     - flops in track_assoc
+     - unsigned Q12.2, 14 bits
+   * - live, reserved, claimed
+     - flops in track_assoc
+     - 1 bit each
+   * - vx, vy
+     - u_meta_ram [27:18], [17:8]
+     - signed Q7.2, 10 bits, pixels a frame
+   * - n
+     - u_meta_ram [7:2]
+     - embeddings summed, 0 to 63
+   * - misses
+     - u_meta_ram [1:0]
+     - consecutive missed frames
+   * - S[0..15]
+     - u_sum_ram0, S[j] at [16j+15:16j]
+     - unsigned 16 bits, saturating
+   * - S[16..31]
+     - u_sum_ram1, S[16+j] at [16j+15:16j]
+     - unsigned 16 bits, saturating
+
+The memories are not cleared by reset. A slot's memory words are first written
+when its reserving blob's embedding is summed, so no word is read before it has
+been written.
+
+Embedding sum
+^^^^^^^^^^^^^
+
+When the embedding e[0..31] of a blob is ready, its track's words are updated:
+
+* for a reserving blob: S[j] = e[j], n = 1, vx = vy = 0, misses = 0;
+* for a claiming blob with n < 63: S[j] = min(65535, S[j] + e[j]),
+  n = n + 1;
+* for a claiming blob with n = 63: nothing changes, so the mean rests on the
+  first 63 embeddings.
+
+Sweep
+^^^^^
+
+A frame end sweeps the slots in ascending order. With sat10 saturating to
+[-512, 511], clamp14 clamping to [0, 16383] and >>> an arithmetic shift right:
+
+* live and claimed: vx' = sat10(vx + ((mx - px) >>> 2)),
+  px' = clamp14(mx + vx'), likewise for y; misses' = 0.
+* live and not claimed: px' = clamp14(px + vx), py' = clamp14(py + vy);
+  misses' = misses + 1.
+* reserved: px' = mx, py' = my; the slot becomes live. Its velocity, n and
+  misses were written with its embedding.
+* neither live nor reserved: nothing.
+
+Each slot that is live after this step is then tested:
+
+#. if py' >= ``EXIT_Y`` the track exits. It is classified, its record is
+   queued, and the slot is freed;
+#. otherwise, if misses' = 3, the slot is freed without a record.
+
+Every slot's ``claimed`` and ``reserved`` flags are cleared by the sweep.
+Records of one sweep leave in ascending slot order. A slot is freed only at a
+sweep, after every embedding of its frame has been summed.
+
+Convolution engine
+------------------
+
+Layers
+^^^^^^
+
+All layers are 3x3 with stride 2 and padding 1. Output pixel (oy, ox) of a
+layer reads input pixel (2 oy + ky - 1, 2 ox + kx - 1) for ky and kx from 0 to
+2, and a pixel outside the input reads as zero. The taps of an output pixel
+are ordered t = (ky x 3 + kx) x Cin + ci.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - layer
+     - input
+     - output
+     - taps
+     - weight words
+     - requant channels
+   * - L1
+     - 32x32x3, patch buffer
+     - 16x16x16, u_act_ram0
+     - 27
+     - 0 to 26
+     - 0 to 15
+   * - L2
+     - 16x16x16, u_act_ram0
+     - 8x8x32, u_act_ram1
+     - 144
+     - 27 to 170
+     - 16 to 47
+   * - L3
+     - 8x8x32, u_act_ram1
+     - 4x4x32, pooled to 32 bytes
+     - 288
+     - 171 to 458
+     - 48 to 79
+   * - head
+     - 32 scaled sums
+     - 16 class scores
+     - 32
+     - 459 to 490
+     - 80 to 95
+
+Weight word a holds the weight of tap a - base for each lane, lane j at bits
+[8j+7:8j] as signed INT8. Words 0 to 255 lie in ``u_weight_ram0`` and words 256
+to 511 in ``u_weight_ram1`` at a - 256. Lane j computes output channel j. In
+L1, lanes 0 to 15 compute channels 0 to 15 of pixel (oy, 2q) and lanes 16 to
+31 channels 0 to 15 of pixel (oy, 2q + 1), each half with its own bytes of the
+word. The host writes the L1 words with both halves equal. In the head lanes 0
+to 15 compute classes 0 to 15 and lanes 16 to 31 are unused.
+
+Activation layouts:
+
+* ``u_act_ram0`` word oy x 16 + ox holds the 16 channels of an L1 output
+  pixel, channel c at [8c+7:8c].
+* ``u_act_ram1`` word (oy x 8 + ox) x 4 + g holds channels 8g to 8g + 7 of an
+  L2 output pixel, channel 8g + b at [8b+7:8b].
+
+Arithmetic
+^^^^^^^^^^
+
+Each lane multiplies a signed INT8 weight by a signed INT8 activation and
+accumulates in INT32, which cannot overflow at these sizes.
+
+Requantization of an accumulator a for channel c takes the signed INT16 scale
+``s`` and the shift ``h`` (0 to 31) of that channel:
+
+* p = a x s, a 48-bit signed product;
+* r = p when h = 0; otherwise r = (p + 2^(h-1)) >> h for p >= 0 and
+  r = -((-p + 2^(h-1)) >> h) for p < 0, which rounds to nearest with ties away
+  from zero;
+* y = clamp(r, -128, 127);
+* layers L1 to L3 then apply ReLU, y = max(y, 0). The head does not.
+
+L3 outputs are averaged over the 16 pixels of each channel:
+e[c] = (sum of the 16 values + 8) >> 4. Embedding bytes lie in 0 to 127.
+
+Schedule and throughput
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each cycle the engine reads one weight word and broadcasts one activation byte
+to all lanes (two in L1). The word is registered beside the read pins of its
+macro and reaches the lanes one cycle later. At the end of each output pixel
+the accumulators are copied to shadow registers and drained through requant,
+one result a cycle, while the lanes start the next pixel.
+
+.. list-table:: Cycles a patch at 32 lanes
+   :header-rows: 1
+
+   * - layer
+     - bound by
+     - cycles
+   * - L1
+     - requant, 128 pixel pairs x 32
+     - 4,096
+   * - L2
+     - MAC, 64 pixels x 144
+     - 9,216
+   * - L3
+     - MAC, 16 pixels x 288
+     - 4,608
+   * - total
+     -
+     - 17,920
+
+The budget is 1.06e9 / (64 x 800) = 20,703 core cycles a patch. That leaves
+2,783 cycles a patch for pipeline fill, layer changes, the sweep and head
+runs. Without the two-pixel L1 the MAC cycles alone are 20,736, so it is
+required.
+
+LANES is 32. A 24-lane engine would take two passes over the 32-channel layers
+(34,560 cycles a patch), and a 40-lane word does not fit the 256-bit weight
+macros, so no other value of the accepted 24 to 40 serves this mapping.
+
+Exit and head
+-------------
+
+For an exiting track with n embeddings the sums are scaled to the head input
+h[j] = min(127, (S[j] x R[n] + 2^14) >> 15), where R[n] = floor((2^15 +
+floor(n/2)) / n) for n from 1 to 63 is a constant table (R[1] = 32768).
+
+The head computes acc[k] = sum over j of W[459 + j][lane k] x h[j] for the 16
+classes. The class is the index of the largest acc[k] as a signed INT32, the
+lowest index on ties. The score is the requantization of acc[class] with
+channel 80 + class and without ReLU, a signed INT8.
+
+Record
+^^^^^^
+
+.. list-table:: Result record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:61]
+     - camera index, ``CTRL.camera``
+   * - [60:55]
+     - track slot
+   * - [54:51]
+     - class
+   * - [50:43]
+     - score, signed INT8
+   * - [42:31]
+     - exit x, px'[13:2] (whole pixels)
+   * - [30:19]
+     - exit y, py'[13:2] (whole pixels)
+   * - [18:3]
+     - frame number of the frame that ended
+   * - [2:0]
+     - zero
+
+Result chain
+------------
+
+The chain enters on the west edge and leaves on the east edge. A two-entry
+skid buffer takes ``chain_in_*``, so ``chain_in_ready`` is a flop output. The
+east output register loads whenever it is empty or ``chain_out_ready`` is high,
+so ``chain_out_ready`` acts on the register directly and no record is lost or
+repeated. When the output register can load, a passing record from the skid
+buffer goes first and a local record from the record queue only when the skid
+buffer is empty. Passing records keep their order, and so do local records.
+
+The record queue holds four records. While it is full the sweep waits.
+
+Control
+-------
+
+Clocks
+^^^^^^
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - core_clk
+     - 943 ps (1.06 GHz), 10 ns in shift
+     - datapath, all SRAMs, patch stream, result chain, control registers
+   * - fab_clk
+     - 2.5 ns (400 MHz), 10 ns in shift
+     - ahb_slave and its half of the crossing
+
+The clocks are asynchronous. The AHB crossing is the only path between them.
+
+Resets
+^^^^^^
+
+Each reset pin is active low, asserted asynchronously and released through a
+two-flop synchronizer of its clock. The synchronizer flops have an
+asynchronous clear and are the only non-scan flops. Every other flop takes its
+domain's synchronized reset synchronously or has none. In test mode each
+synchronizer output follows its pin.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - core_rst_n
+     - every core_clk unit but result_chain, and the core half of the crossing
+     - 4 core_clk cycles
+   * - chain_rst_n
+     - result_chain
+     - 4 core_clk cycles
+   * - fab_rst_n
+     - ahb_slave and the fab half of the crossing
+     - 4 fab_clk cycles
+
+A domain is in reset from the first rising edge of its clock at which its pin
+is low until two rising edges after its pin rises. A transfer may start in the
+first cycle after that.
+
+* A core reset alone aborts the packet in progress, empties both patch
+  buffers, clears every track and the record queue and returns every register
+  to its reset value. Records already in the chain's skid buffer or output
+  register are kept, and the chain keeps forwarding. Weight memory words are
+  to be reloaded by the host after a core reset.
+* A chain reset alone empties the skid buffer and the output register. Local
+  records wait in the record queue.
+* A fab reset alone ends the AHB transfer in progress without a response. A
+  crossing request raised before it is either carried out once or not at all.
+
+Each reset is at least 4 cycles of its clock, which covers the two-flop
+release, the synchronous clear of every pipeline and the crossing flags.
+
+Crossing
+^^^^^^^^
+
+An AHB access crosses as a four-phase request and acknowledge, each flag
+through a two-flop synchronizer. The fab side holds address, data and
+direction until the request falls. The core side holds the read data and the
+error flag until the acknowledge falls. A reset of either side drops that
+side's flag. After its reset each side ignores the other's flag until it has
+seen it low, so a request raised before a short core reset is never carried
+out after it.
+
+The core side also drives a link flag, high once it is out of reset and has
+seen the request low. While the link flag, seen through a synchronizer, is low,
+the slave answers every access with ERROR and the access has no effect.
+
+Modes
+^^^^^
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - scan_en
+     - test_mode
+     - clocks
+   * - func
+     - 0
+     - 0
+     - both at speed
+   * - shift
+     - 1
+     - 1
+     - both at 10 ns
+
+Capture runs on the functional clocks and is timed in func.
+
+Scan
+^^^^
+
+Every flop but the reset synchronizers is a scan flop. There are sixteen
+chains. Chains 0 to 14 hold the core_clk flops, balanced within 10%, and chain
+15 holds the fab_clk flops, so no chain mixes clocks and no lockup latch is
+needed. ``scan_in[i]`` and ``scan_out[i]`` are chain i. In the RTL the scan
+outputs are tied low. Scan insertion replaces the flops and stitches the
+chains by location after global placement.
+
+Clock gates
+^^^^^^^^^^^
+
+Every clock gate is the ICG cell behind the ``clock_gate`` wrapper, with its
+test enable on ``scan_en``. Gates stand where a bank of registers loads on one
+enable: the MAC lanes, the requantization parameter bank, the weight staging
+word, the track position and measurement arrays, and the record queue.
+
+Memories
+--------
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - content
+   * - u_weight_ram0, u_weight_ram1
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - weight words 0 to 255 and 256 to 511
+   * - u_patch_ram0, u_patch_ram1
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - patch ping-pong, 192 words a patch
+   * - u_act_ram0
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - L1 output
+   * - u_act_ram1
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - L2 output
+   * - u_sum_ram0, u_sum_ram1
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - track sums S[0..15] and S[16..31]
+   * - u_meta_ram
+     - fakeram7_64x28
+     - 14.63 x 6.0
+     - velocity, n and misses
+
+All are single-port with one cycle of read latency and no write mask. A read
+returns the old word when it meets a write at the same address. The read data
+is valid only in the cycle after a read with the chip enable high and is
+unknown otherwise, so every reader registers it in that cycle. The Liberty
+views are typical only, so timing through the macros carries a 10% derate and
+every figure that rests on them is an estimate. fakeram7_64x256 and
+fakeram7_64x28 ship no simulation model; ours are in sim/.
+
+Each macro sits behind a wrapper of its type (ram_256x256, ram_256x128,
+ram_256x64, ram_64x256, ram_64x28) with the ports en, we, addr, wdata and
+rdata.
+
+Unit interfaces
+---------------
+
+conv_engine
+^^^^^^^^^^^
+
+.. list-table:: conv_engine ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - clk, rst_n, scan_en
+     - in
+     - 1
+     - core clock, synchronized core reset, scan enable for its clock gates
+   * - patch_start
+     - in
+     - 1
+     - one-cycle pulse while idle: run L1 to L3 on buffer patch_sel
+   * - patch_sel
+     - in
+     - 1
+     - patch buffer of the job, sampled with patch_start
+   * - head_start
+     - in
+     - 1
+     - one-cycle pulse while idle: run the head on head_in
+   * - head_in
+     - in
+     - 256
+     - h[j] at [8j+7:8j], sampled with head_start
+   * - busy
+     - out
+     - 1
+     - high from the cycle after a start to the cycle of its done pulse
+   * - embed_valid, embed
+     - out
+     - 1, 256
+     - one-cycle pulse with e[c] at [8c+7:8c]
+   * - head_valid, head_class, head_score
+     - out
+     - 1, 4, 8
+     - one-cycle pulse with the class and score
+   * - patch_rd_en, patch_rd_sel, patch_rd_addr
+     - out
+     - 1, 1, 8
+     - patch buffer read; data in patch_rd_data the next cycle
+   * - patch_rd_data
+     - in
+     - 128
+     - patch buffer word
+   * - weight_wr_en, weight_wr_addr, weight_wr_data
+     - in
+     - 1, 9, 256
+     - weight word write, given only while the engine is idle
+   * - rq_scale, rq_shift
+     - in
+     - 96x16, 96x5
+     - channel c at [16c+15:16c] and [5c+4:5c]
+   * - wram0_*, wram1_*, act0_*, act1_*
+     - out, in
+     -
+     - en, we, addr, wdata out and rdata in, to the four SRAM wrappers
+
+The engine owns u_weight_ram0, u_weight_ram1, u_act_ram0 and u_act_ram1.
+patch_ingress owns both patch buffers and serves the engine's read port from
+the buffer that patch_rd_sel names.
+
+Floorplan
+---------
+
+The core area is (standard-cell area + macro area) / 0.53, both taken from the
+synthesized netlist, at an aspect of 1.5 (width over height). The macros take
+13,702 um2. With about 50,000 cells of about 7,500 um2 the core is about
+40,000 um2, or 245 x 163 um. The outline is fixed at RTL freeze.
+
+The fakeram pins lie on one vertical edge on M4, so every macro is placed R0
+(pins west) or MY (pins east) and none is rotated. Macros keep a 5 um halo, and
+a channel is at least 10 um of rows clear of the halos.
+
+* North band, against the north edge, west to east: u_patch_ram0 (MY) and
+  u_patch_ram1 (R0) facing a channel with the patch read and write logic,
+  u_weight_ram0 (MY), the MAC array, u_weight_ram1 (R0), and u_act_ram0 (R0) at
+  the east end facing the activation logic.
+* The 32 lanes are stacked as horizontal slices over the 84 um between the
+  weight macros. The weight registers sit level with the read pins in the
+  lowest 37 um of each macro. The activation broadcast runs as a vertical spine
+  through the middle of the array.
+* South band: patch_ingress under the patch pins, track_assoc in the centre
+  under the MAC array, u_act_ram1 under u_act_ram0, track_update and
+  exit_classify in the east between u_sum_ram0 (MY) and u_sum_ram1 (R0) with
+  u_meta_ram beside them, ahb_slave and csr under the AHB pins.
+* The chain pins lie 5 to 35 um above the south-west and south-east corners,
+  and result_chain runs along the south band between them.
+
+Pins
+^^^^
+
+Each chain_in pin lies on the west edge at exactly the y of its chain_out
+partner on the east edge, on the same layer, in the order valid, data[0] to
+data[63], ready, on M4 and M6 alternately. Abutted instances then connect with
+no routing. The patch stream takes the west third of the south edge, the
+clocks, resets and test ports its centre and AHB-Lite its east third. The north
+edge has no pins.
+
+Power
+^^^^^
+
+The grid has M1 and M2 follow-pins, M5 and M6 straps, and M7 straps that are
+the block's VDD and VSS pins. Nothing is drawn on M8 or M9, which belong to the
+chip grid. The macros' M4 supply pins join the M5 straps. Static IR drop is at
+most 3% per rail (21 mV at 0.7 V) below the M7 pins, analysed with the supply
+fed only where the chip's M8 straps cross the M7 straps. The integration notes
+give the M8 pitch that this assumes.
+
+Clock trees
+^^^^^^^^^^^
+
+core_clk enters at the south centre and is built as one balanced tree over
+the core, with clock wires on M5 and M6. The SRAM clock pins hang on the
+register tree at taps that arrive before the flops that drive their inputs,
+which meets most of the macros' 50 ps input hold without buffers. Insertion
+delay at SS is at most 350 ps and skew at most 80 ps, so that neighbours in the
+chain see the same latency. fab_clk has a small tree near ahb_slave.
+
+Timing budgets
+--------------
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - core_clk
+     - 943 ps, setup uncertainty 28 ps, hold 8 ps, 5% OCV
+   * - fab_clk
+     - 2.5 ns, setup uncertainty 75 ps, hold 8 ps
+   * - chain ports
+     - 613 ps outside, about 300 ps inside after uncertainty
+   * - patch ports
+     - 425 ps outside
+   * - AHB ports
+     - 1.25 ns outside
+   * - other ports in func
+     - 472 ps outside
+   * - every port in shift
+     - 5 ns outside, at 10 ns
+
+Port delays count from the mean clock arrival at the port registers. Every
+output comes straight from a flop, and no path runs from an input port to an
+output port. Placed timing at SS, with scan, clock gates, 5% OCV and the
+uncertainty, is held within 47 ps (5%) of the period before routing starts.
+Cells are LVT first, with SLVT on at most 28% of them.
