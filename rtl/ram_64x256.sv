@@ -1,0 +1,20 @@
+// Wrapper of the 64-word by 256-bit SRAM macro.
+module ram_64x256 (
+  input  logic           clk,
+  input  logic           en,
+  input  logic           we,
+  input  logic [5:0]     addr,
+  input  logic [255:0]   wdata,
+  output logic [255:0]   rdata
+);
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (en),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
