@@ -517,8 +517,12 @@ side's flag. After its reset each side ignores the other's flag until it has
 seen it low, so a request raised before a short core reset is never carried
 out after it.
 
-The core side also drives a link flag, high once it is out of reset and has
-seen the request low. While the link flag, seen through a synchronizer, is low,
+The core side also drives a link flag. It rises 16 core cycles after the core
+reset ends, once the core has seen the request low. The wait lets a request
+that the fab side raised on a stale link flag fall before the core can take
+it, so such a request is answered with ERROR and never carried out. Accesses
+in the first 30 ns or so after a core reset are therefore answered with
+ERROR. While the link flag, seen through a synchronizer, is low,
 the slave answers every access with ERROR and the access has no effect.
 
 Modes

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and
+the plan was changed before the RTL was written. The last column names the
+test or run of this project that covers the finding. A finding whose cover has
+not yet run says so.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 22 6 24 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With chain_out_ready registered, B drops chain_in_ready at edge t while
+       A still acts on the ready it registered at t-1 and advances, so B never
+       takes record R1, and R2 is taken twice when ready rises.
+     - high
+     - Every output comes from a flop. chain_out_ready acts directly on the
+       load of the east output register, within the 300 ps left inside the
+       block. No path runs from any port to any port.
+     - bench run ``test=chain`` (random chain_out_ready with passing and local
+       records, each delivered once and in order); placed timing of the
+       chain_out_ready paths in the run record of the first placement
+   * - R2
+     - With the AHB inputs registered before decode, an address phase sampled
+       at edge 1 cannot affect hreadyout in the next cycle, so a read
+       completes with stale data or IDLE gets a wait state.
+     - high
+     - ahb_hsel, ahb_htrans[1] and ahb_hready are decoded into the D inputs of
+       the ahb_hreadyout and ahb_hresp flops.
+     - bench run ``test=ahb`` (zero-wait IDLE, back-to-back reads and writes,
+       two-cycle ERROR, first access after the fab reset)
+   * - R3
+     - The frame-end packet of frame F fails its CRC. No sweep runs, each blob
+       of F+1 finds its track claimed and opens a second track, and each
+       object exits twice.
+     - high
+     - A packet whose frame number differs from the current one inserts a
+       frame end first. The test is an inequality, so a wrap does no harm. The
+       event is counted in FRAME_GAPS.
+     - bench run ``test=frames`` (corrupted and lost frame-end packets, frame
+       number wrap, one record per object, FRAME_GAPS read back)
+   * - R4
+     - An object in view for 100 frames wraps the 6-bit count n to 36, or n
+       saturates at 63 while the sums hold 100 embeddings, so the mean is 1.6
+       to 2.8 times too large.
+     - high
+     - Once n reaches 63 no further embedding is added and n holds.
+     - bench run ``test=tracks`` (a track held over 63 frames, record against
+       the model)
+   * - R5
+     - The AHB request rises at 0 ns and core_rst_n is low from 0.5 to 1.5 ns.
+       The core samples the still-high request after its reset and writes,
+       while the fab side answers ERROR, so a retry writes twice.
+     - high
+     - After its reset each side ignores the other's flag until it has seen
+       it low. An access answered with ERROR has had no effect. Each reset has
+       a minimum length in the specification.
+     - bench run ``test=resets`` (core reset alone and fab reset alone in each
+       cycle of a crossing transfer, at minimum length, register state checked
+       after each)
+   * - R6
+     - Head scores pass through ReLU and INT8 saturation. With every head
+       accumulator negative each score is 0 and argmax returns class 0. Two
+       large scores saturate to 127 and the lower index wins.
+     - medium
+     - argmax runs on the INT32 accumulators, the lowest index on ties. Only
+       the winner is requantized, without ReLU.
+     - bench run ``test=head`` (negative and large logits, against the model)
+   * - R7
+     - Records carry no instance identity. Instances 1 and 4 both exit track 5
+       in frame 1000 and the sorter cannot tell the records apart.
+     - medium
+     - A 3-bit camera index register is placed in every record.
+     - bench run ``test=head`` (camera index set over AHB, seen in records)
+   * - R8
+     - Instance 3 resets its core while its skid buffers hold records of
+       instances 1 and 2, and they are cleared.
+     - medium
+     - result_chain has its own reset, chain_rst_n, which the chip drives for
+       all instances together. A core reset stops only local records.
+     - bench run ``test=resets`` (core reset alone in mid-traffic with passing
+       records, none lost; chain reset alone; ready and valid low in reset)
+   * - R9
+     - The north band leaves the MAC array about 52 um, which is 70 to 80%
+       full once hold buffers are added.
+     - medium
+     - u_act_ram1 moves to the south band. A channel is 10 um of rows clear of
+       the halos. The MAC slot is about 68 um, near 50% full.
+     - first floorplan and placement: slot width, local density and
+       legalization displacement in the run record of the first placement
+   * - R10
+     - The weight read pins cover only the lowest 37 um of each macro. Spread
+       over 84 um, lane 31 is 45 um from its byte, and one cycle would hold a
+       derated 240 ps read, the select and the multiply-accumulate, about
+       1,040 ps against 915.
+     - medium
+     - The weight word is registered beside each macro's read pins and reaches
+       the lanes one cycle later. Lanes lie at a 2.6 um pitch.
+     - placed timing at SS of the weight path, in the run record of the first
+       placement
+   * - R11
+     - LANES can only be 32. 24 lanes take 34,560 cycles a patch and 40 lanes
+       do not fit the 256-bit word. About 3,000 scan and up to 7,900 SRAM hold
+       buffers are missing from the size estimate.
+     - medium
+     - LANES is fixed at 32 with its reason in the specification. The size
+       table carries the hold buffers. The SRAMs are clocked early to meet
+       most of their hold.
+     - first synthesis cell count and placed count in the run table; workload
+       run ``test=workload`` prints FIGURE patch_cycles
+   * - R12
+     - The block uses the whole IR allowance while the chip grid drops 1.3 to
+       2.7% on top of it.
+     - low
+     - No change. The requirements give the block 3% per rail below its pins.
+       The analysis feeds the grid only at the assumed M8 crossing points, and
+       the integration notes state that assumption and leave the chip grid's
+       drop to the chip.
+     - signoff check ir with power.sources at the assumed crossings (not yet
+       run: it needs the routed block)
