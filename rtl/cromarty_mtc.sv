@@ -264,7 +264,6 @@ module cromarty_mtc (
     .ev_y             (ev_y),
     .ev_buf           (ev_buf),
     .buf_release      (buf_release),
-    .run              (run),
     .idle             (track_idle),
     .patch_start      (patch_start),
     .patch_sel        (patch_sel),

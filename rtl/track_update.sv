@@ -12,7 +12,6 @@ module track_update (
   input  logic [13:0]  ev_y,
   input  logic         ev_buf,
   output logic [1:0]   buf_release,
-  input  logic         run,
   output logic         idle,
 
   output logic         patch_start,
