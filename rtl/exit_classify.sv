@@ -111,7 +111,6 @@ module exit_classify (
   logic [15:0] sample;
   logic        product_valid;
   logic [19:0] product [4];
-  logic        input_valid;
   logic [31:0] rounded;
   logic [7:0]  head_byte;
 
@@ -135,15 +134,14 @@ module exit_classify (
     end
   end
 
-  assign input_valid = product_valid;
   assign rounded = 32'(product[0]) + (32'(product[1]) << 4) + (32'(product[2]) << 8) + (32'(product[3]) << 12) + 32'd16384;
   assign head_byte = (|rounded[31:22]) ? 8'd127 : {1'b0, rounded[21:15]};
-  assign last_input = input_valid & (shifted == 6'd31);
+  assign last_input = product_valid & (shifted == 6'd31);
 
   always_ff @(posedge clk) begin
     if (exit_take)
       shifted <= 6'd0;
-    else if (input_valid)
+    else if (product_valid)
       shifted <= shifted + 6'd1;
   end
 
@@ -152,7 +150,7 @@ module exit_classify (
 
   clock_gate u_head_gate (
     .clk(clk),
-    .en(input_valid),
+    .en(product_valid),
     .scan_en(scan_en),
     .gclk(head_clock)
   );
