@@ -66,6 +66,7 @@
       "+test=crc",
       "+test=assoc",
       "+test=tracks",
+      "+test=saturate",
       "+test=frames",
       "+test=head",
       "+test=chain",

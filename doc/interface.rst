@@ -340,9 +340,15 @@ Meeting requests
        the clear, so it reads 1
    * - AHB read of a counter in the cycle in which it counts
      - the read returns the value before that cycle's event
-   * - AHB write of GATE or EXIT_Y while packets flow
-     - the new value applies from the next blob or sweep; which blob sees it
-       first is free
+   * - AHB write of GATE while packets flow
+     - a blob takes the gate in force when it is accepted for association;
+       which blob sees the new value first is free
+   * - AHB write of CTRL.camera while records are queued
+     - a record takes the camera index in force when it is queued, so
+       records already queued keep the old index
+   * - AHB write of EXIT_Y during a sweep
+     - the sweep keeps the line it started with; the new line applies from
+       the next sweep
    * - weight or requantization write while the engine runs
      - ERROR, no effect
    * - CTRL.run cleared while a packet or job is in progress

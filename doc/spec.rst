@@ -435,11 +435,15 @@ Result chain
 
 The chain enters on the west edge and leaves on the east edge. A two-entry
 skid buffer takes ``chain_in_*``, so ``chain_in_ready`` is a flop output. The
-east output register loads whenever it is empty or ``chain_out_ready`` is high,
-so ``chain_out_ready`` acts on the register directly and no record is lost or
-repeated. When the output register can load, a passing record from the skid
-buffer goes first and a local record from the record queue only when the skid
-buffer is empty. Passing records keep their order, and so do local records.
+skid buffer passes records to a four-entry queue at the east edge on credits,
+one credit for each free entry, returned a cycle after the entry is popped.
+The east output register loads whenever it is empty or ``chain_out_ready`` is
+high, so ``chain_out_ready`` acts on the register and the east queue directly
+and no record is lost or repeated. It never has to cross the block, which is
+about 290 um wide. A local record from the record queue enters only an empty
+output register behind an empty east queue, so passing records that have
+reached the east edge go first. Passing records keep their order, and so do
+local records.
 
 The record queue holds four records. While it is full the sweep waits.
 
@@ -681,13 +685,69 @@ The engine owns u_weight_ram0, u_weight_ram1, u_act_ram0 and u_act_ram1.
 patch_ingress owns both patch buffers and serves the engine's read port from
 the buffer that patch_rd_sel names.
 
+Size
+----
+
+The first synthesis of the full RTL (run 01 in runs/) gave 128,863 cells and
+17,100 flops, with 16,397 um2 of standard cells and 13,702 um2 of macros. The
+plan estimated about 50,500 cells. The difference lies in the association
+array and the lanes, which hold what the specification asks of them, so the
+planned size is corrected to about 130,000 synthesized cells, and no function
+was cut.
+
+.. list-table:: Cells at the first synthesis (run 01)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - clock gates
+   * - track_assoc
+     - 54,403
+     - 6,795
+     - 155
+   * - conv_engine with 32 mac_lane copies and requant
+     - 52,310
+     - 5,748
+     - 73
+   * - csr
+     - 8,527
+     - 2,625
+     - 104
+   * - track_update
+     - 5,368
+     - 476
+     - 1
+   * - exit_classify
+     - 3,672
+     - 638
+     - 5
+   * - patch_ingress
+     - 3,190
+     - 520
+     - 0
+   * - result_chain
+     - 945
+     - 199
+     - 0
+   * - ahb_slave, reset synchronizers, top
+     - 448
+     - 99
+     - 0
+
+track_assoc holds 64 x 59 bits of track state and the registers of the
+six-stage distance pipeline for all 64 slots (|dx|, |dy|, totals and the
+partial minima), about 6,800 flops. Each mac_lane is about 1,150 cells with
+its product, accumulator and shadow registers. LANES stays 32 for the reasons
+given under the convolution engine.
+
 Floorplan
 ---------
 
 The core area is (standard-cell area + macro area) / 0.53, both taken from the
 synthesized netlist, at an aspect of 1.5 (width over height). The macros take
-13,702 um2. With about 50,000 cells of about 7,500 um2 the core is about
-40,000 um2, or 245 x 163 um. The outline is fixed at RTL freeze.
+13,702 um2. With the synthesized 16,397 um2 of standard cells (run 01) the core
+is 56,850 um2, or 292.0 x 194.7 um. The outline is fixed at RTL freeze.
 
 The fakeram pins lie on one vertical edge on M4, so every macro is placed R0
 (pins west) or MY (pins east) and none is rotated. Macros keep a 5 um halo, and

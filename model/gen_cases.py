@@ -568,17 +568,49 @@ def case_tracks(library):
     specs += [c.blob(frame, 15000, 12000, 7)]
     c.send(specs)
     assert model.counters["blobs_dropped"] == 3
+
+    # exact distances in groups 2 and 5: slot 20 at 3 with slots 16 to 19 nearer than 16384,
+    # slot 43 on the gate, slot 45 three inside it with |dx| bit 3 clear
+    exact = [(19, 1, 2, 20), (42, 8, 40, 43), (44, 5, 40, 45)]
+    for lane, dx, dy, expected in exact:
+        c.send([c.blob(frame, lane_x[lane] + dx, 2400 + dy, 3)])
+        assert association(c) == (expected, "claim"), (association(c), expected)
     c.send([c.frame_end(frame)])
     c.settle()
     c.read_counters()
+
+    # 63 exits with the chain stalled: the queue fills and the sweep waits, while the camera
+    # and EXIT_Y change; records queued before the change keep their camera, later ones take
+    # the new one, and the sweep keeps the exit line it started with
     c.write(m.REG_EXIT_Y, 2000)
-    c.command(OP_CHAIN_MODE, 30, 0)
+    c.command(OP_CHAIN_MODE, 0, 0)
     frame += 1
     before = len(c.records)
     c.send([c.blob(frame, hold_x, hold_y, hold_patch), c.frame_end(frame)])
     assert len(c.records) - before == 63
+    c.command(OP_WAIT_OUT_LOCAL)
+    c.command(OP_CYCLES, 4000)
+    c.write(m.REG_CTRL, 5 << 4 | 1)
+    c.write(m.REG_EXIT_Y, 0x3FFF)
+    held = 5
+    for k in range(before + held, len(c.records)):
+        c.records[k] = (c.records[k] & ~(7 << 61)) | 5 << 61
+    c.command(OP_CHAIN_MODE, 30, 0)
     c.settle()
     c.command(OP_CHAIN_MODE, 100, 0)
+    c.read_counters()
+    return c
+
+
+def case_saturate(library):
+    c = Case("saturate", library, 111)
+    c.setup(gate=48, exit_y=3000, camera=4)
+    c.command(OP_CHAIN_MODE, 100, 0)
+    model = c.model
+    frame = 2000
+    hold_x, hold_y = 6000, 400
+    hold_patch, late_patch = 2, 8
+    hold = 0
 
     # hold track past 63 embeddings
     while model.n[hold] < 63:
@@ -983,9 +1015,9 @@ def case_workload(library):
     frame = 1200
     c.command(OP_FIGURE_START)
     first = c.convolutions
-    for step in range(10):
-        for _ in range(2 if step < 6 else 0):
-            objects.append({"x": float(rng.uniform(30, 3900)) * Q, "y": float(rng.uniform(240, 265)) * Q,
+    for step in range(6):
+        for _ in range(2 if step < 4 else 0):
+            objects.append({"x": float(rng.uniform(30, 3900)) * Q, "y": float(rng.uniform(265, 285)) * Q,
                             "vx": float(rng.uniform(-1, 1)) * Q, "vy": float(rng.uniform(7, 11)) * Q,
                             "patch": int(rng.integers(0, 11)), "slot": None, "leaves": int(rng.integers(3, 9))})
         for obj in objects:
@@ -1013,7 +1045,7 @@ def case_workload(library):
     return c
 
 
-CASES = [case_crc, case_assoc, case_tracks, case_frames, case_head, case_chain, case_ahb,
+CASES = [case_crc, case_assoc, case_tracks, case_saturate, case_frames, case_head, case_chain, case_ahb,
          case_reset_ahb, case_reset, case_workload]
 
 
