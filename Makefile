@@ -1,0 +1,79 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+DESIGN        = cromarty_mtc
+FLOW_CONFIG  ?= $(CURDIR)/flow/config.mk
+WORK_HOME    ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+RESULTS       = $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS       = $(WORK_HOME)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
+PYTHON       ?= python3
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on the command
+# line. DFFHQx4 has no scan twin, and the swap to SDFH needs the QN flops.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+FLOW_CHECKS ?= $(REPORTS)/flow_checks.rpt
+
+.PHONY: synth cell-count floorplan place flow-checks flow-checks-fault check-floorplan \
+	check-floorplan-fault early ci clean-flow
+
+# SYNTHESIS
+synth:
+	$(ORFS) synth
+	$(MAKE) --no-print-directory cell-count
+
+cell-count:
+	$(PYTHON) scripts/cell_count.py $(RESULTS)/1_2_yosys.v --out $(WORK_HOME)/cell_count.txt
+
+# FLOORPLAN AND PLACEMENT
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# CHECKS
+flow-checks:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks \
+		CHECK_ODB=$(PLACED_ODB) CHECK_REPORT=$(FLOW_CHECKS) $(if $(CHECK_SDC),SDC_FILE=$(CHECK_SDC))
+
+check-floorplan:
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+		--placed $(PLACED_ODB) --synth $(RESULTS)/1_synth.odb \
+		--config $(FLOW_CONFIG) --flow-checks $(FLOW_CHECKS)
+
+check-floorplan-fault:
+	bash scripts/check_floorplan_fault.sh $(PLACED_ODB) $(RESULTS)/1_synth.odb $(FLOW_CHECKS)
+
+# A constraint that names a missing port must fail the flow checks.
+flow-checks-fault:
+	mkdir -p build/pd/fault
+	cp constraints/flow.sdc build/pd/fault/unmatched.sdc
+	echo 'set_input_delay 100 -clock core_clk [get_ports patch_strobe]' >> build/pd/fault/unmatched.sdc
+	! $(MAKE) --no-print-directory flow-checks CHECK_SDC=$(CURDIR)/build/pd/fault/unmatched.sdc \
+		FLOW_CHECKS=$(CURDIR)/build/pd/fault/flow_checks.rpt
+	grep "^CHECK sdc_names FAIL .*patch_strobe" build/pd/fault/flow_checks.rpt
+
+early:
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_ODB) --out build/signoff_early
+
+test:
+	bash scripts/test.sh
+
+ci:
+	bash .ci/run
+
+# LAYOUT PICTURE
+layout-png:
+	ODB=$(PLACED_ODB) TSV=$(WORK_HOME)/placement.tsv openroad -no_init -no_splash -exit scripts/dump_placement.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_png.py $(WORK_HOME)/placement.tsv $(WORK_HOME)/placement.png
+
+clean-flow:
+	rm -rf $(RESULTS) $(REPORTS) $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT) \
+		$(WORK_HOME)/objects/asap7/$(DESIGN)/$(FLOW_VARIANT)

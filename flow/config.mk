@@ -1,0 +1,67 @@
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# DESIGN
+export DESIGN_NAME     = cromarty_mtc
+export DESIGN_NICKNAME = cromarty_mtc
+export PLATFORM        = asap7
+export NUM_CORES       = 8
+export SKIP_REPORT_METRICS = 1
+
+export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE          ?= $(PROJECT_DIR)/constraints/flow.sdc
+
+# SRAM MACROS
+MACRO_TYPES = fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_TYPES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_TYPES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# CORNERS
+# The fakeram views are typical only, so the same Liberty serves both corners.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# LVT comes first, so flops and clock buffers are LVT and SLVT is taken only
+# where a path needs it.
+export ASAP7_USE_VT = LVT SLVT
+
+# SYNTHESIS
+# The stock full and half adder map builds slow ripple chains at this clock.
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+
+# FLOORPLAN
+# PRE_FLOORPLAN_TCL sizes the core from the synthesized area, FOOTPRINT_TCL
+# places the ports and POST_FLOORPLAN_TCL swaps the flops to scan flops.
+export CORE_UTILIZATION_TARGET = 0.53
+export CORE_ASPECT_TARGET      = 1.5
+export CORE_MARGIN_UM          = 2.16
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL           = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_CHAINS             = 16
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 5 5
+export MACRO_ROWS_HALO_X   = 5
+export MACRO_ROWS_HALO_Y   = 5
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.62
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/chain_ends.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,47 @@
+Runs
+====
+
+Each run is named by its number. The flow runs use flow/config.mk at 8
+threads. Timing is at the slow corner with ideal clocks, scan flops, clock
+gates, 5% OCV and the 28 ps setup uncertainty in. Hold is at the fast corner
+before any clock tree, so it only shows where repair will be needed.
+
+.. list-table:: Run table
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - standard cell area (um2)
+     - record
+   * - 01
+     - detailed placement
+     - -108.8
+     - -3,421.6
+     - -13.7
+     - 0.9407 routability congestion, met
+     - not routed
+     - 17,597 (131,002 cells)
+     - run01_first_placement.rst
+   * - 02
+     - detailed placement with setup repair
+     - -41.2
+     - -346.6
+     - -13.4
+     - as run 01
+     - not routed
+     - 17,587 (130,849 cells)
+     - run02_placement_repair.rst
+   * - mutants 01
+     - signoff lock, design, bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants01.rst

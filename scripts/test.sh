@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Runs sign-off on the sources and the flow through placement side by side,
+# then the checks on the placed database. Any failing step fails the run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/test
+start=$(date +%s)
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local begin=$(date +%s)
+  if "$@" > build/test/$name.log 2>&1; then
+    echo "PASS $name ($(( $(date +%s) - begin )) s)"
+  else
+    echo "FAIL $name ($(( $(date +%s) - begin )) s)"
+    tail -40 build/test/$name.log
+    return 1
+  fi
+}
+
+# SOURCES AND FLOW
+step signoff signoff run signoff/cromarty_mtc.toml --only lock,design,bench,coverage,mutants -j 5 \
+  --out build/test/signoff &
+sources=$!
+step place make place
+placed=$?
+wait $sources || failed=1
+
+# PLACED DATABASE
+if [ $placed -eq 0 ]; then
+  step flow_checks make flow-checks || failed=1
+  step early make early || failed=1
+  step check_floorplan make check-floorplan || failed=1
+  step check_floorplan_fault make check-floorplan-fault || failed=1
+else
+  failed=1
+fi
+
+echo "tests took $(( $(date +%s) - start )) s"
+exit $failed
