@@ -26,7 +26,8 @@ not yet run says so.
        block. No path runs from any port to any port.
      - bench run ``test=chain`` (random chain_out_ready with passing and local
        records, each delivered once and in order); placed timing of the
-       chain_out_ready paths in the run record of the first placement
+       chain_out_ready paths in runs 01 to 03, which led to the east queue of
+       the result chain
    * - R2
      - With the AHB inputs registered before decode, an address phase sampled
        at edge 1 cannot affect hreadyout in the next cycle, so a read
@@ -52,8 +53,8 @@ not yet run says so.
        to 2.8 times too large.
      - high
      - Once n reaches 63 no further embedding is added and n holds.
-     - bench run ``test=tracks`` (a track held over 63 frames, record against
-       the model)
+     - bench run ``test=saturate`` (a track held for 69 frames, with a later
+       patch that would change the record if it were added)
    * - R5
      - The AHB request rises at 0 ns and core_rst_n is low from 0.5 to 1.5 ns.
        The core samples the still-high request after its reset and writes,
@@ -62,9 +63,9 @@ not yet run says so.
      - After its reset each side ignores the other's flag until it has seen
        it low. An access answered with ERROR has had no effect. Each reset has
        a minimum length in the specification.
-     - bench run ``test=resets`` (core reset alone and fab reset alone in each
-       cycle of a crossing transfer, at minimum length, register state checked
-       after each)
+     - bench run ``test=reset_ahb`` (core reset and fab reset, each alone at
+       minimum length, at 44 offsets across a crossing write, register state
+       checked after each)
    * - R6
      - Head scores pass through ReLU and INT8 saturation. With every head
        accumulator negative each score is 0 and argmax returns class 0. Two
@@ -85,7 +86,7 @@ not yet run says so.
      - medium
      - result_chain has its own reset, chain_rst_n, which the chip drives for
        all instances together. A core reset stops only local records.
-     - bench run ``test=resets`` (core reset alone in mid-traffic with passing
+     - bench run ``test=reset`` (core reset alone in mid-traffic with passing
        records, none lost; chain reset alone; ready and valid low in reset)
    * - R9
      - The north band leaves the MAC array about 52 um, which is 70 to 80%
@@ -93,8 +94,9 @@ not yet run says so.
      - medium
      - u_act_ram1 moves to the south band. A channel is 10 um of rows clear of
        the halos. The MAC slot is about 68 um, near 50% full.
-     - first floorplan and placement: slot width, local density and
-       legalization displacement in the run record of the first placement
+     - run 01: a MAC slot of 123.7 um between the weight macros (113.7 um of
+       rows) on the core sized from the synthesized area; legalization moved
+       cells 0.3 um on average
    * - R10
      - The weight read pins cover only the lowest 37 um of each macro. Spread
        over 84 um, lane 31 is 45 um from its byte, and one cycle would hold a
@@ -103,8 +105,8 @@ not yet run says so.
      - medium
      - The weight word is registered beside each macro's read pins and reaches
        the lanes one cycle later. Lanes lie at a 2.6 um pitch.
-     - placed timing at SS of the weight path, in the run record of the first
-       placement
+     - runs 01 to 03: every path outside result_chain met setup at SS after
+       placement, the weight path included
    * - R11
      - LANES can only be 32. 24 lanes take 34,560 cycles a patch and 40 lanes
        do not fit the 256-bit word. About 3,000 scan and up to 7,900 SRAM hold
@@ -113,8 +115,8 @@ not yet run says so.
      - LANES is fixed at 32 with its reason in the specification. The size
        table carries the hold buffers. The SRAMs are clocked early to meet
        most of their hold.
-     - first synthesis cell count and placed count in the run table; workload
-       run ``test=workload`` prints FIGURE patch_cycles
+     - first synthesis cell count (run 01, 128,863) and placed counts in the run
+       table; workload run ``test=workload`` prints FIGURE patch_cycles
    * - R12
      - The block uses the whole IR allowance while the chip grid drops 1.3 to
        2.7% on top of it.
