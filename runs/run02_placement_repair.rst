@@ -26,4 +26,4 @@ mux whose data input still came from the west skid buffer:
 
 Placed cells grew from 128,863 to 130,849 (17,587 um2). Hold at the fast
 corner before a tree reads -13.4 ps on 384 endpoints, which the clock-tree
-stage has to repair. The layout picture is place_run02.png.
+stage has to repair.

@@ -36,6 +36,15 @@ before any clock tree, so it only shows where repair will be needed.
      - not routed
      - 17,587 (130,849 cells)
      - run02_placement_repair.rst
+   * - 03
+     - detailed placement with setup repair, east queue in result_chain
+     - -28.3
+     - -82.2
+     - -16.1
+     - not read
+     - not routed
+     - 17,154 (125,256 cells)
+     - run03_chain_credits.rst
    * - mutants 01
      - signoff lock, design, bench, coverage, mutants
      - 

@@ -8,7 +8,7 @@ sums each track's embeddings and classifies the track when it leaves the belt.
 Its 64-bit records join a chain that runs through six abutted instances. The
 core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
-![Placement, run 02: macros grey, track_assoc red, conv_engine blue, csr teal, track_update orange, exit_classify yellow, patch_ingress green, result_chain purple](runs/place_run02.png)
+![Placement, run 03: macros grey, track_assoc red, conv_engine blue, csr teal, track_update orange, exit_classify yellow, patch_ingress green, result_chain purple](runs/place_run03.png)
 
 The block is **not signed off**. It is placed, not yet routed. The open items
 are listed below and in `signoff/pending`.
@@ -17,13 +17,13 @@ are listed below and in `signoff/pending`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | -41.2 ps (TNS -346.6 ps, 18 endpoints, all chain_out_ready) | run 02 |
+| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | -28.3 ps (TNS -82.2 ps, 5 endpoints, all from chain_out_ready) | run 03 |
 | mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,113 | bench `test=workload`, signoff bench |
-| starting utilization | 53% | 52.94% | run 01 |
-| core aspect (width / height) | 1.5 | 1.5001 (292.0 x 194.7 um) | run 01 |
-| cells, synthesized | about 50,000 planned | 128,863 (the specification corrects the plan) | run 01 |
-| SLVT share of cells | at most 28% | 18.4% at synthesis | run 01 |
-| scan chains | 16, no clock mixing | 16 stitched, chain 15 fab_clk | run 02 |
+| starting utilization | 53% | 53.03% | run 03 |
+| core aspect (width / height) | 1.5 | 1.5000 (289.2 x 192.8 um) | run 03 |
+| cells, synthesized | about 50,000 planned | 122,719 (the specification corrects the plan) | run 03 |
+| SLVT share of cells | at most 28% | 18.4% at synthesis | run 03 |
+| scan chains | 16, no clock mixing | 16 stitched, chain 15 fab_clk, check_floorplan 20 of 20 | run 03 |
 | mutants caught, all modules | 26 of 30 | 23 of 30 before the survivor tests | mutants run 01 |
 | coverage, lines and branches | 90% | passed | mutants run 01 |
 | clock insertion delay, skew | 350 ps, 80 ps | not run (no clock tree yet) | |
