@@ -54,3 +54,12 @@ before any clock tree, so it only shows where repair will be needed.
      - 
      - 
      - mutants01.rst
+   * - mutants 02
+     - signoff lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants02.rst

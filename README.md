@@ -24,8 +24,9 @@ are listed below and in `signoff/pending`.
 | cells, synthesized | about 50,000 planned | 122,719 (the specification corrects the plan) | run 03 |
 | SLVT share of cells | at most 28% | 18.4% at synthesis | run 03 |
 | scan chains | 16, no clock mixing | 16 stitched, chain 15 fab_clk, check_floorplan 20 of 20 | run 03 |
-| mutants caught, all modules | 26 of 30 | 23 of 30 before the survivor tests | mutants run 01 |
-| coverage, lines and branches | 90% | passed | mutants run 01 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | passed, 4 survivors listed in the record | mutants 02 |
+| coverage, lines and branches | 90% | passed | mutants 02 |
+| bench time, all runs | 40 s aimed at | 261 s of CPU (not met) | mutants 02 |
 | clock insertion delay, skew | 350 ps, 80 ps | not run (no clock tree yet) | |
 | hold at FF | no violation | not run (no clock tree yet) | |
 | static IR drop | 3% per rail | not run (needs the routed block) | |
