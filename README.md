@@ -44,7 +44,7 @@ Runs and their records are in `runs/`.
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC: `flow.sdc` for the flow, `func.sdc` and `shift.sdc` for sign-off modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hook scripts |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and utilities |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout picture and report excerpts |
