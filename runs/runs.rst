@@ -45,6 +45,15 @@ before any clock tree, so it only shows where repair will be needed.
      - not routed
      - 17,154 (125,256 cells)
      - run03_chain_credits.rst
+   * - 04
+     - clean checkout, make test, detailed placement
+     - -44.5
+     - -151.3
+     - -15.2
+     - not read
+     - not routed
+     - 17,153 (125,253 cells)
+     - run04_clean_checkout.rst
    * - mutants 01
      - signoff lock, design, bench, coverage, mutants
      - 

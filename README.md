@@ -17,7 +17,7 @@ are listed below and in `signoff/pending`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | -28.3 ps (TNS -82.2 ps, 5 endpoints, all from chain_out_ready) | run 03 |
+| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | -44.5 ps (TNS -151.3 ps, 5 endpoints, all from chain_out_ready); run 03 of the same netlist gave -28.3 ps | run 04 |
 | mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,113 | bench `test=workload`, signoff bench |
 | starting utilization | 53% | 53.03% | run 03 |
 | core aspect (width / height) | 1.5 | 1.5000 (289.2 x 192.8 um) | run 03 |
