@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case, and
-the plan was changed before the RTL was written. The last column names the
-test or run of this project that covers the finding. A finding whose cover has
-not yet run says so.
+the plan was changed before the RTL was written. Findings R13 to R17 come
+from a second review of the plan, held after the RTL was written, and were
+fixed in the RTL, the reference model and the specification. The last column
+names the test or run of this project that covers the finding. A finding whose
+cover has not yet run says so.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -127,3 +129,60 @@ not yet run says so.
        drop to the chip.
      - signoff check ir with power.sources at the assumed crossings (not yet
        run: it needs the routed block)
+   * - R13
+     - Each class has its own requantization scale and shift, so the raw head
+       accumulators are in different units. Class 2 with acc 5,000, scale 1
+       and shift 8 gives 20, class 9 with acc 4,000, scale 4 and shift 8 gives
+       63, yet the argmax of the accumulators returns class 2 with a score of
+       20.
+     - medium
+     - All 16 accumulators are requantized to the rounded value r[k] before
+       the clamp. The class is the argmax of r[k], the lowest index on ties,
+       and the score is r[class] clamped to INT8. requant hands out r as a
+       48-bit value, and the head takes no extra cycles because the 16 values
+       stream through it while the lanes drain.
+     - bench run ``exit_class``
+   * - R14
+     - An object is still in view after it passes EXIT_Y. Its track exits and
+       is freed, its next blob finds no track and opens one, and that track
+       exits at its first sweep, so the object is reported once every frame
+       until it leaves the view.
+     - high
+     - The exit test is a crossing, py < EXIT_Y <= py', of a slot that was
+       live before the sweep. A new per-slot flag, reported, blocks further
+       records, and the slot stays live until its third miss. The flag is
+       cleared when the slot is reserved again.
+     - bench run ``exit_once``
+   * - R15
+     - The reset synchronizer output falls between clock edges and reaches
+       the synchronous resets through a tree. A queue write pointer sees the
+       reset at one edge and its read pointer one edge later, so the read
+       pointer moves once more and, after the release, result_chain forwards
+       a stale record.
+     - high
+     - Each synchronizer output passes two plain scan flops of its clock
+       before any synchronous use, so every flop of a domain enters reset at
+       the same edge. The test-mode bypass stays at the output. A domain is in
+       reset from two edges after its pin is first seen low until three edges
+       after it is first seen high, and the minimum length stays 4 cycles.
+     - structural check ``reset_align``
+   * - R16
+     - The frame-end packet of frame 7 is lost and frame 8 is empty, so the
+       next accepted packet is the frame-end packet of frame 8. Unless that
+       packet inserts the frame end of frame 7, frames 7 and 8 share one
+       sweep, and a track that missed both counts one miss.
+     - medium
+     - No change. patch_ingress and the model already insert a frame end for
+       every accepted packet, frame-end packets included, whose number differs
+       from the known current one, so frame-end 8 gives two sweeps, 7 then 8.
+     - bench run ``frames_lost``
+   * - R17
+     - A core reset cuts a write of WDATA7 after the core has written the
+       weight word. The acknowledge is lost and the access is answered with
+       ERROR, although it had an effect.
+     - low
+     - No RTL change. The specification and the interface state that an
+       access answered with ERROR has no effect except that such a write
+       leaves its weight word undefined, and the host reloads the weights
+       after every core reset.
+     - bench run ``weight_reset``

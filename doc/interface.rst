@@ -223,8 +223,9 @@ zero-wait OKAY. A started transfer is answered as follows.
   or, for an unmapped address or a refused write, ERROR.
 
 An ERROR takes two cycles: ahb_hresp high with ahb_hreadyout low, then both
-high. An access answered with ERROR has had no effect. During the fab reset
-ahb_hreadyout is high and ahb_hresp low.
+high. An access answered with ERROR has had no effect, except a write of
+WDATA7 cut by a core reset, which leaves the weight word it addressed undefined.
+During the fab reset ahb_hreadyout is high and ahb_hresp low.
 
 Registers
 ---------
@@ -366,6 +367,8 @@ Meeting requests
        candidate or reserves a slot
    * - core reset during an AHB access
      - ERROR or OKAY; after ERROR no register holds the access's effect,
-       since the reset returns them to reset values
+       since the reset returns them to reset values, but a write of WDATA7
+       may have written its weight word, which is then undefined; the host
+       reloads the weights after every core reset
    * - fab reset during an AHB access
      - no response; the access is carried out once or not at all

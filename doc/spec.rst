@@ -138,6 +138,10 @@ it is known. The flag is cleared by the core reset.
 * An accepted frame-end packet performs a frame end of its own frame and sets
   the current frame number to its frame number plus one (modulo 2^16).
 
+The first rule applies to frame-end packets too. When the frame-end packet of
+frame 7 is lost and frame 8 is empty, the frame-end packet of frame 8 finds 7
+current and gives two sweeps, 7 and then 8.
+
 Every frame end, sent or inserted, is one sweep and counts as one missed frame
 for each live track that no blob claimed.
 
@@ -150,7 +154,7 @@ and no later blob is associated until it ends. Every blob of a frame is
 therefore associated before any track updates.
 
 A packet may start only when a patch buffer is free. ``patch_ready`` is low
-from the first edge of the core reset, while ``CTRL.run`` is low at a packet
+while the core domain is in reset (see Resets), while ``CTRL.run`` is low at a packet
 boundary, and while both buffers are held by earlier blobs. Within a packet
 ``patch_ready`` stays high. A frame-end packet also takes a buffer while it is
 received and frees it at its trailer.
@@ -160,20 +164,22 @@ Association
 
 Each track slot t (0 to 63) keeps in flops its predicted position (px, py),
 its measured position for the current frame (mx, my), and the flags ``live``,
-``reserved`` and ``claimed``. Positions are unsigned Q12.2.
+``reserved``, ``claimed`` and ``reported``. Positions are unsigned Q12.2.
 
 A blob enters the blob register of ``track_assoc`` and is associated as
 follows.
 
-#. The candidates are the slots that are live and not claimed.
+#. The candidates are the slots that are live and not claimed. A reported
+   track is a candidate like any other, so an object that has been reported
+   keeps its track and opens no new one.
 #. The distance is d = \|bx - px\| + \|by - py\| (L1, 15 bits unsigned).
 #. A candidate matches when d <= ``GATE``.
 #. The matching candidate with the least d wins, the lowest index on ties.
 #. The winner is claimed and takes (mx, my) = (bx, by).
 #. With no match, the lowest slot that is neither live nor reserved is
-   reserved and takes (mx, my) = (bx, by). A reserved slot is not a
-   candidate until the sweep makes it live, so no other blob of the frame can
-   match it.
+   reserved, takes (mx, my) = (bx, by) and clears its ``reported`` flag. A
+   reserved slot is not a candidate until the sweep makes it live, so no
+   other blob of the frame can match it.
 #. With no match and no free slot the blob is dropped. ``BLOBS_DROPPED``
    counts it, and its patch is not convolved.
 
@@ -219,7 +225,7 @@ Formats
    * - px, py, mx, my
      - flops in track_assoc
      - unsigned Q12.2, 14 bits
-   * - live, reserved, claimed
+   * - live, reserved, claimed, reported
      - flops in track_assoc
      - 1 bit each
    * - vx, vy
@@ -267,11 +273,21 @@ A frame end sweeps the slots in ascending order. With sat10 saturating to
   misses were written with its embedding.
 * neither live nor reserved: nothing.
 
-Each slot that is live after this step is then tested:
+A track exits when it crosses the exit line at this sweep, that is when the
+slot was live before the step, ``reported`` is clear, and py < ``EXIT_Y`` <=
+py', with py the position before the step and py' the position after it. An
+exiting track is classified and its record is queued. The slot stays live and
+sets ``reported``, which keeps the track from giving a second record for the
+same object.
 
-#. if py' >= ``EXIT_Y`` the track exits. It is classified, its record is
-   queued, and the slot is freed;
-#. otherwise, if misses' = 3, the slot is freed without a record.
+A slot that became live at this sweep has no earlier position and does not
+exit at this sweep, so a track opened beyond the line never exits. A track
+that moves up, or does not move, never exits, and with ``EXIT_Y`` = 0 no track
+exits.
+
+Independently of the exit test, a live slot with misses' = 3 is freed. A track
+that crosses the line at the sweep of its third miss gives its record and is
+freed at the same sweep.
 
 Every slot's ``claimed`` and ``reserved`` flags are cleared by the sweep.
 Records of one sweep leave in ascending slot order. A slot is freed only at a
@@ -401,9 +417,20 @@ h[j] = min(127, (S[j] x R[n] + 2^14) >> 15), where R[n] = floor((2^15 +
 floor(n/2)) / n) for n from 1 to 63 is a constant table (R[1] = 32768).
 
 The head computes acc[k] = sum over j of W[459 + j][lane k] x h[j] for the 16
-classes. The class is the index of the largest acc[k] as a signed INT32, the
-lowest index on ties. The score is the requantization of acc[class] with
-channel 80 + class and without ReLU, a signed INT8.
+classes. Each class has its own scale and shift, so the accumulators are
+brought to one unit before they are compared. Each acc[k] is requantized with
+channel 80 + k as in the arithmetic above up to the rounded value r[k], before
+the clamp and without ReLU. The class is the index of the largest r[k] as a
+signed integer, the lowest index on ties, and the score is clamp(r[class],
+-128, 127), a signed INT8.
+
+The accumulators lie between -520,192 and 516,128 (32 x -128 x 127 and
+32 x 127 x 127), so \|r[k]\| is below 2^34. The engine compares r[k] as a
+48-bit signed value, which holds the rounded product of any 32-bit
+accumulator.
+
+The 16 accumulators pass requant one a cycle in class order while the lanes
+drain, and the comparison takes one stage after the last result.
 
 Record
 ^^^^^^
@@ -471,11 +498,16 @@ The clocks are asynchronous. The AHB crossing is the only path between them.
 Resets
 ^^^^^^
 
-Each reset pin is active low, asserted asynchronously and released through a
-two-flop synchronizer of its clock. The synchronizer flops have an
-asynchronous clear and are the only non-scan flops. Every other flop takes its
-domain's synchronized reset synchronously or has none. In test mode each
-synchronizer output follows its pin.
+Each reset pin is active low. It clears the two flops of a synchronizer of its
+clock asynchronously, and they release it two edges after the pin rises.
+These two flops have an asynchronous clear and are the only non-scan flops.
+Their output then passes two plain flops of the same clock before any
+synchronous use. The synchronizer output falls between clock edges, and
+without these stages two flops of one domain could enter reset one edge apart
+(for example the write pointer of a queue cleared while its read pointer moves
+once more). Every other flop takes its domain's synchronized reset
+synchronously or has none. In test mode each synchronizer output follows its
+pin, after the two stages.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -493,9 +525,16 @@ synchronizer output follows its pin.
      - ahb_slave and the fab half of the crossing
      - 4 fab_clk cycles
 
-A domain is in reset from the first rising edge of its clock at which its pin
-is low until two rising edges after its pin rises. A transfer may start in the
-first cycle after that.
+Let E be the first rising edge of the clock at which the pin is low, and R the
+first rising edge at which it is high again. The flops of the domain take
+their reset values at every edge from E + 2 to R + 3, the domain is in reset
+over that span, and a transfer may start in the cycle after R + 3. After edge
+E + 2 and until the reset ends, patch_ready, chain_in_ready and
+chain_out_valid are low in their domains, and ahb_hreadyout is high and
+ahb_hresp low in the fab domain. A transfer into the domain taken at E, E + 1
+or E + 2 is lost to the reset, while a record that leaves on chain_out at
+those edges is delivered. A pin edge that comes close to a clock edge can be
+seen one edge later.
 
 * A core reset alone aborts the packet in progress, empties both patch
   buffers, clears every track and the record queue and returns every register
@@ -507,8 +546,13 @@ first cycle after that.
 * A fab reset alone ends the AHB transfer in progress without a response. A
   crossing request raised before it is either carried out once or not at all.
 
-Each reset is at least 4 cycles of its clock, which covers the two-flop
-release, the synchronous clear of every pipeline and the crossing flags.
+The minimum length is 4 cycles of the reset's clock, which holds the domain in
+reset for at least 6 edges (E + 2 to R + 3, with R at E + 4 or later). One
+edge of reset clears every flop that has a reset. The crossing needs no
+longer reset, because the link flag stays low from E + 2 until at least 16
+cycles after R + 3 (about 20 ns, or eight fab_clk cycles, at the minimum
+length), which the fab side sees through its synchronizer in three fab_clk
+cycles.
 
 Crossing
 ^^^^^^^^
@@ -528,6 +572,13 @@ it, so such a request is answered with ERROR and never carried out. Accesses
 in the first 30 ns or so after a core reset are therefore answered with
 ERROR. While the link flag, seen through a synchronizer, is low,
 the slave answers every access with ERROR and the access has no effect.
+
+An access answered with ERROR has no effect, with one exception. A core reset
+can cut a write of WDATA7 after the core has written the weight word but
+before the acknowledge reaches the fab side, and the access is then answered
+with ERROR. The weight word that it addressed is then undefined. Every
+register returns to its reset value in any case, and the weights must be
+reloaded after any core reset, as stated under Resets.
 
 Modes
 ^^^^^
@@ -553,10 +604,10 @@ Capture runs on the functional clocks and is timed in func.
 Scan
 ^^^^
 
-Every flop but the reset synchronizers is a scan flop. There are sixteen
-chains. Chains 0 to 14 hold the core_clk flops, balanced within 10%, and chain
-15 holds the fab_clk flops, so no chain mixes clocks and no lockup latch is
-needed. ``scan_in[i]`` and ``scan_out[i]`` are chain i. In the RTL the scan
+Every flop but the two asynchronous-clear flops of each reset synchronizer is a
+scan flop. There are sixteen chains. Chains 0 to 14 hold the core_clk flops,
+balanced within 10%, and chain 15 holds the fab_clk flops, so no chain mixes
+clocks and no lockup latch is needed. ``scan_in[i]`` and ``scan_out[i]`` are chain i. In the RTL the scan
 outputs are tied low. Scan insertion replaces the flops and stitches the
 chains by location after global placement.
 
@@ -735,8 +786,8 @@ was cut.
      - 99
      - 0
 
-track_assoc holds 64 x 59 bits of track state and the registers of the
-six-stage distance pipeline for all 64 slots (|dx|, |dy|, totals and the
+track_assoc holds 64 x 60 bits of track state and the registers of the
+six-stage distance pipeline for all 64 slots (\|dx\|, \|dy\|, totals and the
 partial minima), about 6,800 flops. Each mac_lane is about 1,150 cells with
 its product, accumulator and shadow registers. LANES stays 32 for the reasons
 given under the convolution engine.

@@ -105,14 +105,18 @@ def patch_beats(patch):
     return beats
 
 
-def requant(acc, scale, shift, relu):
-    """Requantize int accumulators (numpy arrays or ints) per the rounding rule."""
+def rescale(acc, scale, shift):
+    """Product a x s shifted right by h, rounded to nearest with ties away from zero."""
     product = np.asarray(acc, dtype=np.int64) * np.asarray(scale, dtype=np.int64)
     shift = np.asarray(shift, dtype=np.int64)
     half = np.where(shift > 0, np.left_shift(np.int64(1), np.maximum(shift - 1, 0)), 0)
     magnitude = (np.abs(product) + half) >> shift
-    rounded = np.where(product >= 0, magnitude, -magnitude)
-    result = np.clip(rounded, -128, 127)
+    return np.where(product >= 0, magnitude, -magnitude)
+
+
+def requant(acc, scale, shift, relu):
+    """Requantize int accumulators (numpy arrays or ints) per the rounding rule."""
+    result = np.clip(rescale(acc, scale, shift), -128, 127)
     if relu:
         result = np.maximum(result, 0)
     return result
@@ -153,6 +157,7 @@ class Block:
         self.live = [False] * 64
         self.reserved = [False] * 64
         self.claimed = [False] * 64
+        self.reported = [False] * 64
         self.px = [0] * 64
         self.py = [0] * 64
         self.mx = [0] * 64
@@ -284,11 +289,11 @@ class Block:
         head_in = [min(127, (s * RECIPROCAL[n] + 2**14) >> 15) for s in sums]
         words = self.layer_weights(HEAD_BASE, 32)
         acc = [int(sum(int(words[j][k]) * head_in[j] for j in range(32))) for k in range(16)]
-        best = max(acc)
-        cls = acc.index(best)
-        score = int(requant(best, self.rq_scale[HEAD_RQ_BASE + cls],
-                            self.rq_shift[HEAD_RQ_BASE + cls], relu=False))
-        return cls, score, acc, head_in
+        logits = [int(rescale(acc[k], self.rq_scale[HEAD_RQ_BASE + k], self.rq_shift[HEAD_RQ_BASE + k]))
+                  for k in range(16)]
+        cls = logits.index(max(logits))
+        score = max(-128, min(127, logits[cls]))
+        return cls, score, logits, head_in
 
     # STREAM
     def packet(self, beats):
@@ -357,6 +362,7 @@ class Block:
                 self.n[slot] += 1
         else:
             self.reserved[slot] = True
+            self.reported[slot] = False
             self.sums[slot] = list(embedding)
             self.n[slot] = 1
             self.vx[slot] = 0
@@ -368,6 +374,8 @@ class Block:
         self.count("frames")
         records = []
         for t in range(64):
+            was_live = self.live[t]
+            previous_y = self.py[t]
             if self.live[t] and self.claimed[t]:
                 self.vx[t] = sat10(self.vx[t] + ((self.mx[t] - self.px[t]) >> 2))
                 self.vy[t] = sat10(self.vy[t] + ((self.my[t] - self.py[t]) >> 2))
@@ -386,10 +394,11 @@ class Block:
             self.reserved[t] = False
             if not self.live[t]:
                 continue
-            if self.py[t] >= self.exit_y:
+            crossed = previous_y < self.exit_y <= self.py[t]
+            if was_live and crossed and not self.reported[t]:
                 records.append(self.record(t, frame))
-                self.live[t] = False
-            elif self.misses[t] == 3:
+                self.reported[t] = True
+            if self.misses[t] == 3:
                 self.live[t] = False
         return records
 
@@ -424,6 +433,7 @@ def self_test():
     assert int(requant(1000, 1, 0, False)) == 127
     assert int(requant(-1000, 1, 0, False)) == -128
     assert int(requant(7, -2, 0, False)) == -14
+    assert int(rescale(-1000, 1000, 2)) == -250000 and int(rescale(-6, 1, 2)) == -2
     assert RECIPROCAL[1] == 32768 and RECIPROCAL[3] == 10923 and RECIPROCAL[63] == 520
     assert sat10(600) == 511 and sat10(-600) == -512
     assert clamp14(-5) == 0 and clamp14(20000) == 16383

@@ -375,15 +375,48 @@ def association(case):
     return case.model.last_association
 
 
+def cross_tracks(c, frame, move, skip=()):
+    """Claim every unreported live track with a blob moved down by move, then end the frame on a
+    line that each of them crosses; return the slots."""
+    model = c.model
+    targets = [t for t in range(64) if model.live[t] and not model.reported[t] and t not in skip]
+    # furthest down first, so that every track still unclaimed lies further from the blob than its own
+    targets.sort(key=lambda t: -model.py[t])
+    after = []
+    for t in targets:
+        c.send([c.blob(frame, model.px[t], model.py[t] + move, t % 11)])
+        assert association(c) == (t, "claim"), (association(c), t)
+        after.append(m.clamp14(model.py[t] + move + m.sat10(model.vy[t] + (move >> 2))))
+    line = max(model.py[t] for t in targets) + 1
+    assert line <= min(after), (line, after)
+    c.write(m.REG_EXIT_Y, line)
+    c.send([c.frame_end(frame)])
+    return targets
+
+
 # SCENARIOS
 def case_crc(library):
     c = Case("crc", library, 101)
-    c.setup(gate=0, exit_y=0, camera=1)
+    c.setup(gate=64, exit_y=1220, camera=1)
     c.command(OP_STREAM_MODE, 30)
     frame = 40
-    good = lambda patch: c.blob(frame, 400 * Q, 300 * Q, patch)
 
-    c.send([good(0), c.frame_end(frame)])
+    # Each good blob opens a track of its own, and a second blob in the next frame carries it
+    # across the exit line, so that every good patch reaches a record.
+    columns = iter(range(400 * Q, 16000, 700))
+    opened = []
+
+    def good(patch):
+        x = next(columns)
+        opened.append((x, patch))
+        return c.blob(frame, x, 1200, patch)
+
+    def end(number):
+        specs = [c.frame_end(number)] + [c.blob(number + 1, x, 1240, patch) for x, patch in opened]
+        opened.clear()
+        return specs
+
+    c.send([good(0)] + end(frame))
     frame += 1
     other = 900
     bad = [
@@ -409,13 +442,16 @@ def case_crc(library):
         if index in (0, 1, 5, 12):
             c.send([spec, good(9 if index == 5 else 10)])
         else:
-            c.send([spec, c.frame_end(frame)])
+            c.send([spec] + end(frame))
             frame += 1
+    c.send(end(frame))
+    frame += 1
     c.send([c.frame_end(frame)])
     c.settle()
     counters = c.model.counters
     assert counters["crc_errors"] == 4 and counters["length_errors"] == 12, counters
     assert counters["frame_gaps"] == 0
+    assert len(c.records) == 5, len(c.records)
     c.read_counters()
 
     c.write(m.REG_CRC_ERRORS, 0x1234)
@@ -423,9 +459,11 @@ def case_crc(library):
     c.read(m.REG_CRC_ERRORS)
     c.read(m.REG_LENGTH_ERRORS)
     frame += 1
-    c.send([c.blob(frame, 800, 800, library.extreme), c.blob(frame, 2000, 800, 11, crc_xor=0x4000),
-            c.blob(frame, 4000, 800, 1), c.frame_end(frame)])
+    c.send([good(library.extreme), c.blob(frame, 2000, 1200, 11, crc_xor=0x4000), good(1)] + end(frame))
+    frame += 1
+    c.send([c.frame_end(frame)])
     c.settle()
+    assert len(c.records) == 7, len(c.records)
     c.read_counters()
     return c
 
@@ -487,11 +525,13 @@ def case_assoc(library):
     send_one(c.blob(frame, model.px[slot["c"]] + 1, model.py[slot["c"]] - 2, 6), (slot["c"], "claim"))
     c.send([c.frame_end(frame)])
     c.settle()
-    c.write(m.REG_EXIT_Y, 0)
     frame += 1
-    c.send([c.frame_end(frame)])
+    crossed = cross_tracks(c, frame, gate)
+    for _ in range(3):
+        frame += 1
+        c.send([c.frame_end(frame)])
     c.settle()
-    assert not any(model.live) and len(c.records) >= 12, len(c.records)
+    assert not any(model.live) and len(crossed) >= 12 and len(c.records) == len(crossed) + 1, len(c.records)
     c.read_counters()
     return c
 
@@ -519,11 +559,11 @@ def case_tracks(library):
         frame += 1
         if step == 7:
             c.settle()
-            c.write(m.REG_EXIT_Y, 1400)
+            c.write(m.REG_EXIT_Y, model.py[t1] + 1)
         specs = [c.blob(frame, hold_x + (step % 3) - 1, hold_y + (step % 2), hold_patch)]
         truth[0] += 3
         truth[1] += 36
-        if model.live[t0]:
+        if model.live[t0] and not model.reported[t0]:
             specs.append(c.blob(frame, truth[0], truth[1], 0))
         if step in (1, 4):
             x, y = predicted(t1)
@@ -546,7 +586,10 @@ def case_tracks(library):
         if step == 4:
             assert model.claimed[t1] and model.misses[t1] == 2
         c.send([c.frame_end(frame)])
-    assert not any(model.live[1:]), model.live
+    assert model.reported[t0] and model.reported[t1]
+    while any(model.live[1:]):
+        frame += 1
+        c.send([c.blob(frame, hold_x, hold_y, hold_patch), c.frame_end(frame)])
     c.settle()
 
     # every slot in use
@@ -582,11 +625,11 @@ def case_tracks(library):
     # 63 exits with the chain stalled: the queue fills and the sweep waits, while the camera
     # and EXIT_Y change; records queued before the change keep their camera, later ones take
     # the new one, and the sweep keeps the exit line it started with
-    c.write(m.REG_EXIT_Y, 2000)
     c.command(OP_CHAIN_MODE, 0, 0)
     frame += 1
     before = len(c.records)
-    c.send([c.blob(frame, hold_x, hold_y, hold_patch), c.frame_end(frame)])
+    c.send([c.blob(frame, hold_x, hold_y, hold_patch)])
+    assert len(cross_tracks(c, frame, gate, skip=(hold,))) == 63
     assert len(c.records) - before == 63
     c.command(OP_WAIT_OUT_LOCAL)
     c.command(OP_CYCLES, 4000)
@@ -622,14 +665,14 @@ def case_saturate(library):
         c.send([c.blob(frame, hold_x, hold_y, late_patch), c.frame_end(frame)])
     assert model.n[hold] == 63 and model.sums[hold] == held_sums
     c.settle()
-    c.write(m.REG_EXIT_Y, 0)
     frame += 1
     late = library.embeddings[late_patch]
     kept = model.head(held_sums, 63)[:2]
     assert model.head([s + 3 * int(e) for s, e in zip(held_sums, late)], 63)[:2] != kept
     assert model.head([s + int(e) for s, e in zip(held_sums, late)], 63)[:2] != kept
-    c.send([c.frame_end(frame)])
+    assert cross_tracks(c, frame, 48) == [hold]
     c.settle()
+    assert len(c.records) == 1 and m.decode_record(c.records[0])["class"] == kept[0]
     c.read_counters()
     return c
 
@@ -640,8 +683,9 @@ def case_frames(library):
     model = c.model
     c.send([c.frame_end(65530)])
     assert model.counters["frames"] == 1 and model.counters["frame_gaps"] == 0
-    objects = [{"x": 1000, "y": 800, "patch": 0}, {"x": 3000, "y": 760, "patch": 1}]
+    objects = [{"x": 1000, "y": 960, "patch": 0}, {"x": 3000, "y": 920, "patch": 1}]
     speed = 40
+    moved_line = None
 
     def blobs(frame):
         for obj in objects:
@@ -658,6 +702,13 @@ def case_frames(library):
         (1, "wrong"), (3, "ok"), (4, "lost"), (5, "ok"), (6, "lost"), (7, "ok"), (8, "ok"),
     ]
     for frame, end in plan:
+        # Both objects stay in view after their records, and the line moves ahead of them,
+        # so each crosses it a second time without a second record.
+        slots = [obj.get("slot") for obj in objects]
+        if moved_line is None and None not in slots and all(model.reported[t] for t in slots):
+            c.settle()
+            moved_line = max(model.py[t] for t in slots) + 50
+            c.write(m.REG_EXIT_Y, moved_line)
         blobs(frame)
         if end == "ok":
             c.send([c.frame_end(frame)])
@@ -669,6 +720,7 @@ def case_frames(library):
     c.settle()
     decoded = [m.decode_record(r) for r in c.records]
     assert sorted(r["track"] for r in decoded) == [0, 1], decoded
+    assert moved_line is not None and all(model.py[obj["slot"]] >= moved_line for obj in objects)
     assert model.counters["frame_gaps"] == 7, model.counters
     assert model.counters["crc_errors"] == 1
     c.read_counters()
@@ -682,17 +734,24 @@ def case_frames(library):
 
 def case_head(library):
     c = Case("head", library, 105)
-    c.setup(gate=0, exit_y=0, camera=6)
+    c.setup(gate=60, exit_y=520, camera=6)
     model = c.model
     rng = np.random.default_rng(55)
     frame = 20
 
+    # Two blobs of one patch give the head the same input as one, so each object is seen twice,
+    # crossing the line at the second frame end. Three empty frames then free its track.
     def exits(patches):
         nonlocal frame
-        frame += 1
         first = len(c.records)
-        c.send([c.blob(frame, 1000 + 900 * i, 500, p) for i, p in enumerate(patches)] + [c.frame_end(frame)])
+        for y in (500, 540):
+            frame += 1
+            c.send([c.blob(frame, 1000 + 900 * i, y, p) for i, p in enumerate(patches)] + [c.frame_end(frame)])
+        for _ in range(3):
+            frame += 1
+            c.send([c.frame_end(frame)])
         c.settle()
+        assert not any(model.live)
         return [m.decode_record(r) for r in c.records[first:]]
 
     def install(words, rq, camera):
@@ -736,11 +795,24 @@ def case_head(library):
     assert large[0]["class"] == 9 and large[0]["score"] == 127
     words[:, :16] = -128
     words[:, 13] = -127
-    rq = [rq_word(-1000, 3) for _ in range(16)]
-    rq[13] = rq_word(1000, 2)
+    rq = [rq_word(1000, 3) for _ in range(16)]
     install(words, rq, 0)
     low = exits([7])
     assert low[0]["class"] == 13 and low[0]["score"] == -128
+
+    # the class follows the requantized logits: equal accumulators, and the largest scale wins,
+    # while a negative scale turns the least accumulator into the largest logit
+    words[:, :16] = 3
+    words[:, 12] = -3
+    rq = [rq_word(400, 15) for _ in range(16)]
+    rq[7] = rq_word(700, 15)
+    install(words, rq, 5)
+    scaled = exits([7])
+    assert scaled[0]["class"] == 7 and 0 < scaled[0]["score"] < 127, scaled
+    rq[12] = rq_word(-800, 15)
+    install(words, rq, 4)
+    flipped = exits([7])
+    assert flipped[0]["class"] == 12, flipped
 
     # ties between classes
     words = np.zeros((32, 32), dtype=np.int64)
@@ -750,6 +822,7 @@ def case_head(library):
     words[:, 11] = words[:, 5]
     words[:, 14] = words[:, 5]
     rq = [rq_word(int(rng.integers(100, 900)), 11) for _ in range(16)]
+    rq[11] = rq[14] = rq[5]
     install(words, rq, 1)
     tie = exits([8, 9])
     assert all(r["class"] == 5 for r in tie)
@@ -763,16 +836,19 @@ def case_head(library):
 
 def case_chain(library):
     c = Case("chain", library, 106)
-    c.setup(gate=32, exit_y=0, camera=3)
+    c.setup(gate=32, exit_y=910, camera=3)
     c.command(OP_CHAIN_MODE, 50, 60)
     c.command(OP_STREAM_MODE, 5)
     c.pass_records(30)
     frame = 300
     for burst, (ready, offer) in enumerate([(50, 60), (10, 90), (100, 100), (35, 30)]):
         c.command(OP_CHAIN_MODE, ready, offer)
-        c.send([c.blob(frame, 500 + 700 * i, 900, (burst + i) % 11) for i in range(3)] + [c.frame_end(frame)])
+        for y in (900, 924):
+            c.send([c.blob(frame, 500 + 700 * i + 200 * burst, y, (burst + i) % 11) for i in range(3)]
+                   + [c.frame_end(frame)])
+            frame += 1
         c.pass_records(20)
-        frame += 1
+    assert len(c.records) == 12
     c.command(OP_WAIT_STREAM)
     c.command(OP_CHAIN_MODE, 20, 100)
     c.pass_records(12)
@@ -930,12 +1006,12 @@ def case_reset(library):
     c.command(OP_WAIT_PASS)
 
     # chain reset alone while records move both ways
-    c.write(m.REG_EXIT_Y, 3000)
+    c.write(m.REG_EXIT_Y, 3020)
     c.command(OP_CHAIN_MODE, 40, 70)
     frame += 1
     c.send([c.blob(frame, 1004, 3040, 0), c.blob(frame, 3000, 3044, 1), c.blob(frame, 5000, 3040, 2),
             c.blob(frame, 7000, 3000, 3), c.frame_end(frame)])
-    assert len(c.records) == 4
+    assert len(c.records) == 3
     c.pass_records(30)
     c.command(OP_WAIT_OUT_LOCAL)
     c.reset(RESET_CHAIN, delay_ps=jitter(), blocking=False)
@@ -965,9 +1041,9 @@ def case_reset(library):
 
     # fab reset alone while packets, records and an AHB poll are in flight
     frame += 1
-    c.write(m.REG_EXIT_Y, 3000)
+    c.write(m.REG_EXIT_Y, 3120)
     c.send([c.blob(frame, 2000, 3140, 5), c.blob(frame, 4004, 3140, 6), c.frame_end(frame)])
-    assert len(c.records) == 6
+    assert len(c.records) == 5
     c.pass_records(20)
     c.command(OP_WAIT_BEATS, c.beats - 150)
     c.reset(RESET_FAB, delay_ps=40 + jitter(), blocking=False)
@@ -997,9 +1073,10 @@ def case_reset(library):
     c.command(OP_WAIT_RESET)
     c.read(m.REG_ID, flags=FLAG_RETRY)
     c.read_registers()
-    c.setup(gate=48, exit_y=3300, camera=7, reset=False)
-    c.send([c.frame_end(frame)])
+    c.setup(gate=48, exit_y=3320, camera=7, reset=False)
+    c.send([c.frame_end(frame), c.blob(frame + 1, 8000, 3340, 9), c.frame_end(frame + 1)])
     c.settle()
+    assert len(c.records) == 6
     c.command(OP_WAIT_PASS)
     c.read_counters()
     return c
@@ -1021,7 +1098,8 @@ def case_workload(library):
                             "vx": float(rng.uniform(-1, 1)) * Q, "vy": float(rng.uniform(7, 11)) * Q,
                             "patch": int(rng.integers(0, 11)), "slot": None, "leaves": int(rng.integers(3, 9))})
         for obj in objects:
-            if obj["slot"] is not None and not (model.live[obj["slot"]] or model.reserved[obj["slot"]]):
+            slot = obj["slot"]
+            if slot is not None and (not (model.live[slot] or model.reserved[slot]) or model.reported[slot]):
                 obj["done"] = True
             if obj.get("done") or obj["leaves"] == step and len(objects) % 3 == 0:
                 obj["done"] = True

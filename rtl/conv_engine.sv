@@ -600,28 +600,20 @@ module conv_engine (
     );
   end
 
-  // DRAIN AND ARGMAX
-  // The shadow registers shift toward lane 0, one lane a cycle. In the head
-  // only lanes 0 to 15 are drained, into the argmax.
-  logic [4:0]  drain_count;
-  logic [4:0]  drain_final;
-  logic [6:0]  requant_channel;
-  logic        best_update;
-  logic [3:0]  best_class_next;
-  logic [31:0] best_value;
-  logic [3:0]  best_class;
-  logic        winner_ready;
+  // DRAIN
+  // The shadow registers shift toward lane 0, one lane a cycle, into requant.
+  // In the head only lanes 0 to 15 are drained.
+  logic [4:0] drain_count;
+  logic [4:0] drain_final;
+  logic [6:0] requant_channel;
 
   assign drain_final = (layer == LAYER_HEAD) ? 5'd15 : 5'd31;
-  assign best_update = (drain_count == 5'd0) | ($signed(shadow_head) > $signed(best_value));
-  assign best_class_next = best_update ? drain_count[3:0] : best_class;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_active <= 1'b0;
       drain_count <= 5'd0;
       requant_channel <= 7'd0;
-      winner_ready <= 1'b0;
     end else begin
       if (accumulate_last) begin
         drain_active <= 1'b1;
@@ -631,21 +623,11 @@ module conv_engine (
         drain_count <= drain_count + 5'd1;
         if (drain_count == drain_final)
           drain_active <= 1'b0;
-        if (layer == LAYER_HEAD)
-          requant_channel <= channel_base + {3'd0, best_class_next};
-        else if (layer == LAYER_ONE)
+        if (layer == LAYER_ONE)
           requant_channel <= {3'd0, requant_channel[3:0] + 4'd1};
         else
           requant_channel <= requant_channel + 7'd1;
       end
-      winner_ready <= drain_active & (layer == LAYER_HEAD) & (drain_count == 5'd15);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (drain_active && layer == LAYER_HEAD && best_update) begin
-      best_value <= shadow_head;
-      best_class <= drain_count[3:0];
     end
   end
 
@@ -694,29 +676,31 @@ module conv_engine (
     if (!rst_n)
       staged_valid <= 1'b0;
     else
-      staged_valid <= (drain_active & (layer != LAYER_HEAD)) | winner_ready;
+      staged_valid <= drain_active;
   end
 
   always_ff @(posedge clk) begin
     group_select <= requant_channel[6:4];
     staged_relu <= (layer != LAYER_HEAD);
-    staged_value <= (layer == LAYER_HEAD) ? best_value : shadow_head;
+    staged_value <= shadow_head;
   end
 
   // REQUANT
-  logic       requant_valid;
-  logic [7:0] requant_value;
+  logic        requant_valid;
+  logic [7:0]  requant_value;
+  logic [47:0] requant_rounded;
 
   requant u_requant (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (staged_valid),
-    .in_value  (staged_value),
-    .in_scale  (group_scale[16*group_select +: 16]),
-    .in_shift  (group_shift[8*group_select +: 5]),
-    .in_relu   (staged_relu),
-    .out_valid (requant_valid),
-    .out_value (requant_value)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (staged_valid),
+    .in_value    (staged_value),
+    .in_scale    (group_scale[16*group_select +: 16]),
+    .in_shift    (group_shift[8*group_select +: 5]),
+    .in_relu     (staged_relu),
+    .out_valid   (requant_valid),
+    .out_value   (requant_value),
+    .out_rounded (requant_rounded)
   );
 
   // OUTPUT COLLECTION
@@ -752,7 +736,7 @@ module conv_engine (
       act1_write <= requant_valid & (layer == LAYER_TWO) & (result_index[2:0] == 3'd7);
       embed_load <= pool_step & (result_index == 5'd31) & pool_last;
       embed_valid <= embed_load;
-      head_valid <= requant_valid & (layer == LAYER_HEAD);
+      head_valid <= requant_valid & (layer == LAYER_HEAD) & (result_index == 5'd15);
       if (patch_start | head_start) begin
         result_index <= 5'd0;
         word_count <= 8'd0;
@@ -819,10 +803,20 @@ module conv_engine (
     end
   end
 
-  // HEAD RESULT
+  // HEAD ARGMAX
+  // Classes leave requant in order, so a strict comparison keeps the lowest
+  // index on ties. The score is the saturated value of the same result.
+  logic        head_result;
+  logic        best_update;
+  logic [47:0] best_rounded;
+
+  assign head_result = requant_valid & (layer == LAYER_HEAD);
+  assign best_update = (result_index == 5'd0) | ($signed(requant_rounded) > $signed(best_rounded));
+
   always_ff @(posedge clk) begin
-    if (requant_valid && layer == LAYER_HEAD) begin
-      head_class <= best_class;
+    if (head_result && best_update) begin
+      best_rounded <= requant_rounded;
+      head_class <= result_index[3:0];
       head_score <= requant_value;
     end
   end

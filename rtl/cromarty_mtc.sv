@@ -147,6 +147,7 @@ module cromarty_mtc (
   logic [13:0]  sweep_px;
   logic [13:0]  sweep_py;
   logic         sweep_live;
+  logic         sweep_reported;
   logic [13:0]  slot_px;
   logic [13:0]  slot_py;
   logic [13:0]  slot_mx;
@@ -154,6 +155,7 @@ module cromarty_mtc (
   logic         slot_live;
   logic         slot_reserved;
   logic         slot_claimed;
+  logic         slot_reported;
   logic         exit_valid;
   logic         exit_ready;
   logic [5:0]   exit_slot;
@@ -289,6 +291,7 @@ module cromarty_mtc (
     .sweep_px         (sweep_px),
     .sweep_py         (sweep_py),
     .sweep_live       (sweep_live),
+    .sweep_reported   (sweep_reported),
     .slot_px          (slot_px),
     .slot_py          (slot_py),
     .slot_mx          (slot_mx),
@@ -296,6 +299,7 @@ module cromarty_mtc (
     .slot_live        (slot_live),
     .slot_reserved    (slot_reserved),
     .slot_claimed     (slot_claimed),
+    .slot_reported    (slot_reported),
     .exit_valid       (exit_valid),
     .exit_ready       (exit_ready),
     .exit_slot        (exit_slot),
@@ -324,31 +328,33 @@ module cromarty_mtc (
   );
 
   track_assoc u_track_assoc (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .scan_en       (scan_en),
-    .blob_valid    (blob_valid),
-    .blob_ready    (blob_ready),
-    .blob_x        (blob_x),
-    .blob_y        (blob_y),
-    .gate          (blob_gate),
-    .result_valid  (result_valid),
-    .result_slot   (result_slot),
-    .result_new    (result_new),
-    .result_drop   (result_drop),
-    .sweep_read    (sweep_read),
-    .sweep_write   (sweep_write),
-    .sweep_slot    (sweep_slot),
-    .sweep_px      (sweep_px),
-    .sweep_py      (sweep_py),
-    .sweep_live    (sweep_live),
-    .slot_px       (slot_px),
-    .slot_py       (slot_py),
-    .slot_mx       (slot_mx),
-    .slot_my       (slot_my),
-    .slot_live     (slot_live),
-    .slot_reserved (slot_reserved),
-    .slot_claimed  (slot_claimed)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
+    .blob_valid     (blob_valid),
+    .blob_ready     (blob_ready),
+    .blob_x         (blob_x),
+    .blob_y         (blob_y),
+    .gate           (blob_gate),
+    .result_valid   (result_valid),
+    .result_slot    (result_slot),
+    .result_new     (result_new),
+    .result_drop    (result_drop),
+    .sweep_read     (sweep_read),
+    .sweep_write    (sweep_write),
+    .sweep_slot     (sweep_slot),
+    .sweep_px       (sweep_px),
+    .sweep_py       (sweep_py),
+    .sweep_live     (sweep_live),
+    .sweep_reported (sweep_reported),
+    .slot_px        (slot_px),
+    .slot_py        (slot_py),
+    .slot_mx        (slot_mx),
+    .slot_my        (slot_my),
+    .slot_live      (slot_live),
+    .slot_reserved  (slot_reserved),
+    .slot_claimed   (slot_claimed),
+    .slot_reported  (slot_reported)
   );
 
   exit_classify u_exit_classify (

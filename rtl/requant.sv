@@ -1,4 +1,4 @@
-// Requantization pipeline taking one accumulator a cycle to a saturated INT8 result.
+// Requantization pipeline taking one accumulator a cycle to a saturated INT8 result and its unsaturated value.
 module requant (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,7 +8,8 @@ module requant (
   input  logic [4:0]  in_shift,
   input  logic        in_relu,
   output logic        out_valid,
-  output logic [7:0]  out_value
+  output logic [7:0]  out_value,
+  output logic [47:0] out_rounded
 );
 
   // Every stage holds at most one two-operand adder or one shifter.
@@ -98,9 +99,12 @@ module requant (
   // t = floor(p / 2^(h-1)) keeps one fraction bit, and the result is
   // (t + c) >> 1 with c = 1 unless p is negative and t was exact, which
   // rounds half away from zero. For h = 0, t = 2p and c = 0. Only ten bits
-  // of t are kept; the bits above are checked on p against its sign.
+  // of t are kept for the saturated result; the bits above are checked on p
+  // against its sign. The head also takes r unsaturated, so without ReLU all
+  // 49 bits of t are kept as well.
   logic               valid_4;
   logic [9:0]         fraction_4;
+  logic signed [48:0] whole_4;
   logic               above_4;
   logic               below_4;
   logic               carry_4;
@@ -117,6 +121,8 @@ module requant (
 
   always_ff @(posedge clk) begin
     fraction_4 <= 10'($signed(twice) >>> shift_3);
+    if (!relu_3)
+      whole_4 <= $signed(twice) >>> shift_3;
     above_4 <= ~product_3[47] & (|(product_3[46:8] & upper_mask));
     below_4 <= product_3[47] & (|(~product_3[46:8] & upper_mask));
     carry_4 <= (shift_3 != 5'd0) & ~(negative_3 & exact);
@@ -130,8 +136,10 @@ module requant (
   logic               result_high;
   logic               result_low;
   logic [7:0]         clamped;
+  logic signed [48:0] whole_rounded;
 
   assign rounded = 11'($signed(fraction_4)) + 11'(carry_4);
+  assign whole_rounded = whole_4 + $signed({48'd0, carry_4});
   assign result = 10'(rounded >>> 1);
   assign result_negative = below_4 | (~above_4 & result[9]);
   assign result_high = above_4 | (~below_4 & (result > 10'sd127));
@@ -150,6 +158,8 @@ module requant (
 
   always_ff @(posedge clk) begin
     out_value <= clamped;
+    if (!relu_4)
+      out_rounded <= 48'(whole_rounded >>> 1);
   end
 
   // VALID PIPELINE

@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and two-flop release.
+// Reset synchronizer whose output enters and leaves reset at clock edges.
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -8,6 +8,8 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic aligned1;
+  logic aligned2;
 
   // These two are the only flops with an asynchronous clear, and they stay out of scan.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -20,7 +22,16 @@ module reset_sync (
     end
   end
 
+  // ASSERTION ALIGNMENT
+  // stage2 falls between clock edges, so flops fed from it directly could enter
+  // reset one edge apart. Two plain flops retime the fall to an edge, and every
+  // synchronous flop of the domain then sees reset from the same edge.
+  always_ff @(posedge clk) begin
+    aligned1 <= stage2;
+    aligned2 <= aligned1;
+  end
+
   // TEST BYPASS
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  assign rst_sync_n = test_mode ? rst_n : aligned2;
 
 endmodule

@@ -21,13 +21,15 @@ module track_assoc (
   input  logic [13:0] sweep_px,
   input  logic [13:0] sweep_py,
   input  logic        sweep_live,
+  input  logic        sweep_reported,
   output logic [13:0] slot_px,
   output logic [13:0] slot_py,
   output logic [13:0] slot_mx,
   output logic [13:0] slot_my,
   output logic        slot_live,
   output logic        slot_reserved,
-  output logic        slot_claimed
+  output logic        slot_claimed,
+  output logic        slot_reported
 );
 
   localparam int SLOTS = 64;
@@ -58,6 +60,7 @@ module track_assoc (
   logic [SLOTS-1:0] live;
   logic [SLOTS-1:0] reserved;
   logic [SLOTS-1:0] claimed;
+  logic [SLOTS-1:0] reported;                     // record sent, no further exit
   logic [SLOTS-1:0] sweep_select;
   logic [SLOTS-1:0] claim_select;
   logic [SLOTS-1:0] reserve_select;
@@ -67,10 +70,12 @@ module track_assoc (
       live <= '0;
       reserved <= '0;
       claimed <= '0;
+      reported <= '0;
     end else begin
       live <= (live & ~sweep_select) | (sweep_select & {SLOTS{sweep_live}});
       reserved <= (reserved & ~sweep_select) | reserve_select;
       claimed <= (claimed & ~sweep_select) | claim_select;
+      reported <= (reported & ~sweep_select & ~reserve_select) | (sweep_select & {SLOTS{sweep_reported}});
     end
   end
 
@@ -383,6 +388,7 @@ module track_assoc (
     slot_live <= live[sweep_slot];
     slot_reserved <= reserved[sweep_slot];
     slot_claimed <= claimed[sweep_slot];
+    slot_reported <= reported[sweep_slot];
   end
 
   // CLAIM BOUND

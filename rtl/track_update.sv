@@ -41,6 +41,7 @@ module track_update (
   output logic [13:0]  sweep_px,
   output logic [13:0]  sweep_py,
   output logic         sweep_live,
+  output logic         sweep_reported,
   input  logic [13:0]  slot_px,
   input  logic [13:0]  slot_py,
   input  logic [13:0]  slot_mx,
@@ -48,6 +49,7 @@ module track_update (
   input  logic         slot_live,
   input  logic         slot_reserved,
   input  logic         slot_claimed,
+  input  logic         slot_reported,
 
   output logic         exit_valid,
   input  logic         exit_ready,
@@ -391,7 +393,7 @@ module track_update (
         position_y <= slot_reserved ? slot_my : advance(slot_claimed ? slot_my : slot_py, velocity_y);
       end
       SWEEP_TEST: begin
-        exits <= position_y >= exit_line;
+        exits <= slot_live & ~slot_reported & (slot_py < exit_line) & (position_y >= exit_line);
         closes <= misses_next == 2'd3;
       end
       default: begin
@@ -403,7 +405,8 @@ module track_update (
   assign sweep_write = sweep_state == SWEEP_WRITE;
   assign sweep_px = position_x;
   assign sweep_py = position_y;
-  assign sweep_live = ~exits & ~closes;
+  assign sweep_live = ~closes;
+  assign sweep_reported = slot_reported | exits;
 
   // EXIT JOB
   assign exit_valid = sweep_state == SWEEP_OFFER;
