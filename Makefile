@@ -20,8 +20,10 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 FLOW_CHECKS ?= $(REPORTS)/flow_checks.rpt
 
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+
 .PHONY: synth cell-count floorplan place flow-checks flow-checks-fault check-floorplan \
-	check-floorplan-fault early ci clean-flow
+	check-floorplan-fault early ci clean-flow cts route finish signoff own-checks power-sources
 
 # SYNTHESIS
 synth:
@@ -37,6 +39,36 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+# CLOCK TREE, ROUTING AND GDS
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# SIGN-OFF
+# The whole flow to GDS, the project's own checks on the result, then every
+# check of the sign-off command in both modes.
+signoff: finish
+	$(MAKE) --no-print-directory own-checks
+	signoff run signoff/$(DESIGN).toml --out build/signoff
+
+own-checks:
+	bash scripts/own_checks.sh
+
+# The IR-drop feed points in the sign-off configuration must be the crossings
+# of this layout's M7 straps with the chip's assumed M8 straps.
+power-sources:
+	openroad -python -no_init -no_splash -exit scripts/power_sources.py -- \
+		$(PLACED_ODB) signoff/$(DESIGN).toml
+
+power-sources-write:
+	openroad -python -no_init -no_splash -exit scripts/power_sources.py -- \
+		$(PLACED_ODB) signoff/$(DESIGN).toml --write
 
 # CHECKS
 flow-checks:
@@ -68,6 +100,8 @@ test:
 
 ci:
 	bash .ci/run
+
+-include scripts/checks.mk scripts/clock_checks.mk
 
 # LAYOUT PICTURE
 layout-png:

@@ -65,3 +65,18 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Repair after the tree runs in POST_CTS_TCL, once the SRAM clock pins are on
+# the tree and the port budgets follow it. SDC_FILE is unset by then.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC            = $(PROJECT_DIR)/constraints/flow.sdc
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -1,0 +1,66 @@
+# Timing ECO on the routed database: repair with extracted parasitics, then
+# reroute only the nets whose pins were added, resized or moved.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_in.spef
+foreach corner [sta::corner_names] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# PLACEMENT BEFORE REPAIR
+set before {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
+
+# REROUTE
+# The router keeps every wire it finds, so the wires of each net on a changed
+# cell are removed and routed again from the incremental guides.
+set changed {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 980 "ECO rerouting [dict size $changed] nets."
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
