@@ -25,16 +25,16 @@ if {[llength $::sram_clock_pins] != 9} {
 utl::info FLW 970 "Took [llength $::sram_clock_pins] SRAM clock pins off the clock net."
 
 # CLOCK GATES
-# The gates sit at the leaves of the main tree, so every buffer level below a
-# gate adds to the insertion delay. A compact gated group is driven straight
-# from a strong gate and gets no tree of its own. The gates of larger groups
-# drive their tree's root buffer.
+# The gates are SLVT. A gate of a compact group (up to 80 registers within
+# 80 um) is an ICGx5, which drives the root of its small tree hard, and the
+# gates of larger groups are ICGx2. Leaving the compact groups without a tree
+# of their own (set_cts_config -skip_nets) gained nothing in a trial, since the
+# tree builder balances the gates as a separate tree and pads the rest to it.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set direct_max_sinks 80
-set direct_max_span 80.0
-set skip_nets {}
-set direct 0
+set compact_max_sinks 80
+set compact_max_span 80.0
+set compact 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -44,28 +44,24 @@ foreach inst [$block getInsts] {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      if {[$iterm getInst] eq $inst} {
-        continue
-      }
-      incr sinks
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
+    if {[$iterm getInst] eq $inst} {
+      continue
     }
+    incr sinks
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
-  if {$sinks <= $direct_max_sinks && $span <= $direct_max_span} {
+  if {$sinks <= $compact_max_sinks && $span <= $compact_max_span} {
     $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-    lappend skip_nets [$net getName]
-    incr direct
+    incr compact
   } else {
     $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
   }
 }
-utl::info FLW 979 "$direct clock gates drive their registers directly."
-set_cts_config -skip_nets $skip_nets
+utl::info FLW 979 "$compact clock gates of compact groups are ICGx5."
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and
