@@ -73,7 +73,8 @@
       "+test=ahb",
       "+test=reset_ahb",
       "+test=reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=exit_class,exit_once,frames_lost,weight_reset"
     ]
   },
   "spec": "doc/spec.rst",

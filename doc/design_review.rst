@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below came with a failing case, and
-the plan was changed before the RTL was written. Findings R13 to R17 come
-from a second review of the plan, held after the RTL was written, and were
-fixed in the RTL, the reference model and the specification. The last column
-names the test or run of this project that covers the finding. A finding whose
-cover has not yet run says so.
+Each finding below was found by reading the plan against the requirements,
+and came with a failing case. R1 to R12 changed the plan before the RTL was
+written. R13 to R17 were found in a second reading of the plan once the RTL
+existed, and were settled in the RTL, the reference model and the
+specification. The last column names the test or run of this project that
+covers the finding. A finding whose cover has not yet run says so.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -74,7 +73,8 @@ cover has not yet run says so.
        large scores saturate to 127 and the lower index wins.
      - medium
      - argmax runs on the INT32 accumulators, the lowest index on ties. Only
-       the winner is requantized, without ReLU.
+       the winner is requantized, without ReLU. R13 later replaced this with
+       the argmax of the requantized values.
      - bench run ``test=head`` (negative and large logits, against the model)
    * - R7
      - Records carry no instance identity. Instances 1 and 4 both exit track 5
@@ -141,7 +141,7 @@ cover has not yet run says so.
        and the score is r[class] clamped to INT8. requant hands out r as a
        48-bit value, and the head takes no extra cycles because the 16 values
        stream through it while the lanes drain.
-     - bench run ``exit_class``
+     - bench run ``test=exit_class,exit_once,frames_lost,weight_reset``, case ``exit_class``
    * - R14
      - An object is still in view after it passes EXIT_Y. Its track exits and
        is freed, its next blob finds no track and opens one, and that track
@@ -152,7 +152,7 @@ cover has not yet run says so.
        live before the sweep. A new per-slot flag, reported, blocks further
        records, and the slot stays live until its third miss. The flag is
        cleared when the slot is reserved again.
-     - bench run ``exit_once``
+     - bench run ``test=exit_class,exit_once,frames_lost,weight_reset``, case ``exit_once``
    * - R15
      - The reset synchronizer output falls between clock edges and reaches
        the synchronous resets through a tree. A queue write pointer sees the
@@ -175,7 +175,7 @@ cover has not yet run says so.
      - No change. patch_ingress and the model already insert a frame end for
        every accepted packet, frame-end packets included, whose number differs
        from the known current one, so frame-end 8 gives two sweeps, 7 then 8.
-     - bench run ``frames_lost``
+     - bench run ``test=exit_class,exit_once,frames_lost,weight_reset``, case ``frames_lost``
    * - R17
      - A core reset cuts a write of WDATA7 after the core has written the
        weight word. The acknowledge is lost and the access is answered with
@@ -185,4 +185,4 @@ cover has not yet run says so.
        access answered with ERROR has no effect except that such a write
        leaves its weight word undefined, and the host reloads the weights
        after every core reset.
-     - bench run ``weight_reset``
+     - bench run ``test=exit_class,exit_once,frames_lost,weight_reset``, case ``weight_reset``

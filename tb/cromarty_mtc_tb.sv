@@ -36,6 +36,9 @@ module cromarty_mtc_tb;
   localparam int RESET_FAB = 2;
   localparam int RESET_CHAIN = 4;
 
+  localparam int SPECIAL_RESET_SWEEP = 1;
+  localparam int SPECIAL_WRITE_CUT = 2;
+
   localparam int RESP_OKAY = 0;
   localparam int RESP_ERROR = 1;
   localparam int RESP_EITHER = 2;
@@ -222,36 +225,47 @@ module cromarty_mtc_tb;
   end
 
   // RESET DOMAINS
-  // A domain is in reset from the first rising edge with its pin low to the second edge after release.
+  // With E the first rising edge at which a pin is low and R the first at which it is high
+  // again, the domain is in reset from E + 2 to R + 3 and may take a transfer after R + 3.
+  // A pin that falls on a clock edge can be seen one edge later, so the ports of such a
+  // reset are checked from E + 4 and not from E + 3.
   bit core_seen = 1'b0;
   bit fab_seen = 1'b0;
   bit chain_seen = 1'b0;
   bit core_in_reset = 1'b0;
   bit fab_in_reset = 1'b0;
   bit chain_in_reset = 1'b0;
-  int core_release = 0;
-  int fab_release = 0;
-  int chain_release = 0;
+  int core_low = 0;      // edges with the pin low, up to the last edge
+  int fab_low = 0;
+  int chain_low = 0;
+  int core_high = 0;     // edges with the pin high since it rose, up to the last edge
+  int fab_high = 0;
+  int chain_high = 0;
+  int core_first_check = 3;
+  int fab_first_check = 3;
+  int chain_first_check = 3;
   bit reset_pending = 1'b0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_seen <= 1'b1;
       core_in_reset <= 1'b1;
-      core_release <= 0;
-    end else if (core_in_reset) begin
-      if (core_release == 1)
-        core_in_reset <= 1'b0;
-      core_release <= core_release + 1;
+      core_low <= core_low < 1000 ? core_low + 1 : core_low;
+      core_high <= 0;
+    end else begin
+      core_in_reset <= core_seen && core_high < 3;
+      core_low <= 0;
+      core_high <= core_high < 1000 ? core_high + 1 : core_high;
     end
     if (!chain_rst_n) begin
       chain_seen <= 1'b1;
       chain_in_reset <= 1'b1;
-      chain_release <= 0;
-    end else if (chain_in_reset) begin
-      if (chain_release == 1)
-        chain_in_reset <= 1'b0;
-      chain_release <= chain_release + 1;
+      chain_low <= chain_low < 1000 ? chain_low + 1 : chain_low;
+      chain_high <= 0;
+    end else begin
+      chain_in_reset <= chain_seen && chain_high < 3;
+      chain_low <= 0;
+      chain_high <= chain_high < 1000 ? chain_high + 1 : chain_high;
     end
   end
 
@@ -259,11 +273,12 @@ module cromarty_mtc_tb;
     if (!fab_rst_n) begin
       fab_seen <= 1'b1;
       fab_in_reset <= 1'b1;
-      fab_release <= 0;
-    end else if (fab_in_reset) begin
-      if (fab_release == 1)
-        fab_in_reset <= 1'b0;
-      fab_release <= fab_release + 1;
+      fab_low <= fab_low < 1000 ? fab_low + 1 : fab_low;
+      fab_high <= 0;
+    end else begin
+      fab_in_reset <= fab_seen && fab_high < 3;
+      fab_low <= 0;
+      fab_high <= fab_high < 1000 ? fab_high + 1 : fab_high;
     end
   end
 
@@ -279,13 +294,26 @@ module cromarty_mtc_tb;
     return fab_rst_n && !fab_in_reset;
   endfunction
 
+  // Ports must show reset at this edge (read before the edge's updates).
+  function automatic bit core_quiet();
+    return core_seen && (core_rst_n ? core_high <= 3 : core_low >= core_first_check);
+  endfunction
+
+  function automatic bit chain_quiet();
+    return chain_seen && (chain_rst_n ? chain_high <= 3 : chain_low >= chain_first_check);
+  endfunction
+
+  function automatic bit fab_quiet();
+    return fab_seen && (fab_rst_n ? fab_high <= 3 : fab_low >= fab_first_check);
+  endfunction
+
   // PORTS IN RESET
   always @(posedge core_clk) begin
-    if (core_seen && core_in_reset && patch_ready)
+    if (core_quiet() && patch_ready)
       miss("patch_ready high during core reset");
-    if (chain_seen && chain_in_reset && chain_in_ready)
+    if (chain_quiet() && chain_in_ready)
       miss("chain_in_ready high during chain reset");
-    if (chain_seen && chain_in_reset && chain_out_valid)
+    if (chain_quiet() && chain_out_valid)
       miss("chain_out_valid high during chain reset");
   end
 
@@ -462,9 +490,12 @@ module cromarty_mtc_tb;
     end
   endfunction
 
+  // A record that leaves in the first edges of a chain reset, before the reset acts, is delivered.
   always @(posedge core_clk) begin
     if (!chain_active()) begin
       out_waiting <= 1'b0;
+      if (chain_seen && !chain_quiet() && chain_out_valid && chain_out_ready)
+        deliver(chain_out_data);
     end else if (chain_seen) begin
       if (out_waiting && (!chain_out_valid || chain_out_data != out_held))
         miss($sformatf("chain_out changed without chain_out_ready: held %016h, now valid %b data %016h", out_held,
@@ -664,7 +695,7 @@ module cromarty_mtc_tb;
 
   always @(posedge fab_clk) begin
     if (!fab_active()) begin
-      if (fab_seen && fab_in_reset && (!ahb_hreadyout || ahb_hresp))
+      if (fab_quiet() && (!ahb_hreadyout || ahb_hresp))
         miss("hreadyout low or hresp high during fab reset");
       bus_data_phase <= 1'b0;
     end else if (fab_seen) begin
@@ -700,16 +731,19 @@ module cromarty_mtc_tb;
 
   function automatic void assert_reset(input int mask);
     if ((mask & RESET_CORE) != 0) begin
+      core_first_check = $realtime == core_rise_time ? 4 : 3;
       core_rst_n = 1'b0;
       abort_stream();
       if (record_next < record_count && record_skips == 0 && record_next != expected_records)
         miss($sformatf("core reset with local records %0d to %0d still expected", record_next, expected_records - 1));
     end
     if ((mask & RESET_FAB) != 0) begin
+      fab_first_check = $realtime == fab_rise_time ? 4 : 3;
       fab_rst_n = 1'b0;
       ahb_bus_idle();
     end
     if ((mask & RESET_CHAIN) != 0) begin
+      chain_first_check = $realtime == core_rise_time ? 4 : 3;
       chain_rst_n = 1'b0;
       chain_reset_losses();
       chain_in_valid = 1'b0;
@@ -855,6 +889,37 @@ module cromarty_mtc_tb;
     hold_reset(RESET_CORE, 4);
     wait_reset_end();
     ahb_retry(1'b0, REG_ID, 32'h4D54_4331, 32'hFFFF_FFFF);
+  endtask
+
+  // WRITE CUT BY A CORE RESET
+  // The core reset is asserted delay_cycles core periods after the edge that samples the
+  // address phase, and held for its minimum length. Either response is legal.
+  int cut_response = -1;
+
+  task automatic write_cut_by_reset(input logic [15:0] address, input logic [31:0] data, input int delay_cycles);
+    realtime offset;
+    @(negedge fab_clk);
+    offset = 3.5 * fab_period + delay_cycles * core_period + 0.1;
+    ahb_set(0, 1'b1, address, data, RESP_EITHER, 32'h0, 3'b010, 1'b0);
+    fork
+      begin
+        repeat (2) @(negedge fab_clk);
+        ahb_run(1);
+      end
+      begin
+        #(offset);
+        assert_reset(RESET_CORE);
+        hold_reset(RESET_CORE, 4);
+      end
+    join
+    cut_response = ahb_op_response[0];
+    if (cut_response != RESP_OKAY && cut_response != RESP_ERROR)
+      miss($sformatf("write of %04h cut by a core reset %0d cycles in: no response", address, delay_cycles));
+    else if (cut_response == RESP_OKAY)
+      $display("%t write of %04h cut by a core reset %0d cycles in: OKAY", $realtime, address, delay_cycles);
+    else
+      $display("%t write of %04h cut by a core reset %0d cycles in: ERROR", $realtime, address, delay_cycles);
+    wait_reset_end();
   endtask
 
   // COMMAND INTERPRETER
@@ -1006,7 +1071,12 @@ module cromarty_mtc_tb;
           chain_out_percent = int'(field[1]);
           chain_in_percent = int'(field[2]);
         end
-        OP_SPECIAL: reset_sweep(int'(field[2]), int'(field[3]));
+        OP_SPECIAL: begin
+          if (field[1] == SPECIAL_WRITE_CUT)
+            write_cut_by_reset(field[2][15:0], field[3], int'(field[4]));
+          else
+            reset_sweep(int'(field[2]), int'(field[3]));
+        end
         OP_FIGURE_START: begin
           figure_armed = 1'b1;
           figure_start = 0;
@@ -1043,39 +1113,82 @@ module cromarty_mtc_tb;
     end
   endtask
 
-  // MAIN
-  initial begin : main
-    string path;
-    real period;
-    $timeformat(-9, 3, " ns", 0);
+  // CASES OF ONE RUN
+  // A run takes one case file, or several separated by commas, run one after another.
+  string case_names [$];
+  int watchdog_generation = 0;
+
+  function automatic void split_names(input string list);
+    int start;
+    start = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        if (k > start)
+          case_names.push_back(list.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
+
+  task automatic watchdog(input int generation, input int limit_us);
+    #(limit_us * 1000.0);
+    if (generation == watchdog_generation) begin
+      miss($sformatf("watchdog after %0d us", limit_us));
+      finish_run();
+    end
+  endtask
+
+  function automatic void clear_bookkeeping();
     for (int k = 0; k < 4096; k++)
       pass_optional[k] = 1'b0;
-    if ($value$plusargs("period_ns=%f", period))
-      core_period = period;
-    if ($value$plusargs("seed=%d", seed))
-      seed = seed == 0 ? 1 : seed;
-    void'($value$plusargs("cases=%s", case_dir));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL: no +test given");
-      $error("no test");
-      $finish;
-    end
-    stream_random ^= seed * 32'h9E37_79B9;
-    chain_in_random ^= seed * 32'h85EB_CA6B;
-    chain_out_random ^= seed * 32'hC2B2_AE35;
-    reset_random ^= seed;
-    fab_phase = (next_random(reset_random) % 2500) * 0.001;
+    pass_queued = 0;
+    pass_sent = 0;
+    pass_next = 0;
+    pass_taken = 1'b0;
+    record_next = 0;
+    record_skips = 0;
+    expected_records = 0;
+    beats_taken = 0;
+    figure_armed = 1'b0;
+    figure_start = 0;
+    stream_gap = 0;
+    chain_out_percent = 100;
+    chain_in_percent = 100;
+  endfunction
+
+  // A directed case file carries the sum of the shared patches, weights and requantization
+  // words that its expected records rest on, so that a stale case fails at once.
+  function automatic logic [31:0] shared_sum(input int patches);
+    logic [31:0] sum;
+    sum = '0;
+    for (int k = 0; k < patches * 192; k++)
+      for (int i = 0; i < 4; i++)
+        sum += patch_mem[k][32 * i +: 32];
+    for (int a = 0; a < 491; a++)
+      for (int i = 0; i < 8; i++)
+        sum += weight_mem[a][32 * i +: 32];
+    for (int c = 0; c < 96; c++)
+      sum += rq_mem[c];
+    return sum;
+  endfunction
+
+  task automatic run_case(input string name);
+    string path;
+    int misses_before;
+    test_name = name;
+    misses_before = misses;
     for (int k = 0; k < CASE_WORDS; k++)
       case_mem[k] = '0;
     path = {case_dir, "/", test_name, ".hex"};
     $readmemh(path, case_mem);
-    $readmemh({case_dir, "/patches.hex"}, patch_mem);
-    $readmemh({case_dir, "/weights.hex"}, weight_mem);
-    $readmemh({case_dir, "/rq.hex"}, rq_mem);
-    $readmemh({case_dir, "/regs.hex"}, register_mem);
     if (case_mem[0][255:224] != 32'h434D_5443) begin
       $display("BENCH FAIL: %s is missing or not a case file", path);
       $error("no case file");
+      $finish;
+    end
+    if (case_mem[0][31:0] != 0 && shared_sum(int'(case_mem[0][31:0])) !== case_mem[0][63:32]) begin
+      $display("BENCH FAIL: %s rests on other patches, weights or requantization words", path);
+      $error("stale case file");
       $finish;
     end
     command_count = int'(case_mem[0][223:192]);
@@ -1083,17 +1196,14 @@ module cromarty_mtc_tb;
     record_count = int'(case_mem[0][159:128]);
     passing_count = int'(case_mem[0][127:96]);
     watchdog_us = int'(case_mem[0][95:64]);
+    clear_bookkeeping();
     for (int k = 0; k < record_count; k++)
       record_mem[k] = case_mem[SECTION_RECORDS + k][63:0];
     $display("%s: %0d commands, %0d packets, %0d records, %0d passing records, core period %0.3f ns", test_name,
              command_count, packet_count, record_count, passing_count, core_period);
-    clocks_ready = 1'b1;
+    watchdog_generation++;
     fork
-      begin
-        #(watchdog_us * 1000.0);
-        miss($sformatf("watchdog after %0d us", watchdog_us));
-        finish_run();
-      end
+      watchdog(watchdog_generation, watchdog_us);
     join_none
     pc = 0;
     #0.1;
@@ -1106,6 +1216,45 @@ module cromarty_mtc_tb;
       miss($sformatf("%0d of %0d local records delivered", record_next, record_count));
     if (pass_next < pass_sent && pass_outstanding() != 0)
       miss("passing records missing");
+    watchdog_generation++;
+    $display("%s: %0d local records checked, %0d misses", test_name, record_next, misses - misses_before);
+  endtask
+
+  // MAIN
+  initial begin : main
+    string list;
+    real period;
+    $timeformat(-9, 3, " ns", 0);
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    if ($value$plusargs("seed=%d", seed))
+      seed = seed == 0 ? 1 : seed;
+    void'($value$plusargs("cases=%s", case_dir));
+    if (!$value$plusargs("test=%s", list)) begin
+      $display("BENCH FAIL: no +test given");
+      $error("no test");
+      $finish;
+    end
+    split_names(list);
+    if (case_names.size() == 0) begin
+      $display("BENCH FAIL: +test names no case");
+      $error("no test");
+      $finish;
+    end
+    stream_random ^= seed * 32'h9E37_79B9;
+    chain_in_random ^= seed * 32'h85EB_CA6B;
+    chain_out_random ^= seed * 32'hC2B2_AE35;
+    reset_random ^= seed;
+    fab_phase = (next_random(reset_random) % 2500) * 0.001;
+    $readmemh({case_dir, "/patches.hex"}, patch_mem);
+    $readmemh({case_dir, "/weights.hex"}, weight_mem);
+    $readmemh({case_dir, "/rq.hex"}, rq_mem);
+    $readmemh({case_dir, "/regs.hex"}, register_mem);
+    clocks_ready = 1'b1;
+    foreach (case_names[k])
+      run_case(case_names[k]);
+    if (case_names.size() > 1)
+      test_name = list;
     finish_run();
   end
 
