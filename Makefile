@@ -70,6 +70,14 @@ power-sources-write:
 	openroad -python -no_init -no_splash -exit scripts/power_sources.py -- \
 		$(PLACED_ODB) signoff/$(DESIGN).toml --write
 
+# A configuration whose VDD points are dropped must fail the comparison.
+power-sources-fault:
+	mkdir -p build/pd/fault
+	sed 's/^sources.VDD = .*/sources.VDD = []/' signoff/$(DESIGN).toml > build/pd/fault/sources.toml
+	! openroad -python -no_init -no_splash -exit scripts/power_sources.py -- \
+		$(PLACED_ODB) build/pd/fault/sources.toml > build/pd/fault/power_sources.log 2>&1
+	grep "^CHECK power_sources FAIL" build/pd/fault/power_sources.log
+
 # CHECKS
 flow-checks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks \

@@ -4,15 +4,36 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/own_checks
+final=${FINAL_ODB:-build/flow/results/asap7/cromarty_mtc/base/6_final.odb}
 failed=0
 
-for target in check-floorplan power-sources clock-tree vt-share scan-sim xcheck reset-align; do
-  if make --no-print-directory $target > build/own_checks/$target.log 2>&1; then
-    grep -h "^CHECK" build/own_checks/$target.log
+check() {
+  local name=$1
+  shift
+  if make --no-print-directory "$@" > build/own_checks/$name.log 2>&1; then
+    grep -h "^CHECK" build/own_checks/$name.log
   else
-    grep -h "^CHECK" build/own_checks/$target.log
-    echo "FAIL $target (build/own_checks/$target.log)"
+    grep -h "^CHECK" build/own_checks/$name.log
+    echo "FAIL $name (build/own_checks/$name.log)"
     failed=1
   fi
-done
+}
+
+# PLACED DATABASE
+check flow_checks flow-checks
+check check_floorplan check-floorplan
+check power_sources power-sources
+
+# CLOCK TREE
+check clock_tree_cts clock-tree
+check clock_tree_fault clock-tree-fault
+
+# FINISHED LAYOUT
+check clock_tree clock-tree CLOCK_DB=$final
+check vt_share vt-share VT_DB=$final
+check scan_sim scan-sim PLACED_ODB=$final
+
+# RTL AND NETLIST
+check xcheck xcheck
+check reset_align reset-align
 exit $failed

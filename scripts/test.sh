@@ -28,12 +28,24 @@ step place make place
 placed=$?
 wait $sources || failed=1
 
+# RTL
+step xcheck make xcheck || failed=1
+step xcheck_fault make xcheck-fault || failed=1
+
 # PLACED DATABASE
 if [ $placed -eq 0 ]; then
   step flow_checks make flow-checks || failed=1
   step early make early || failed=1
   step check_floorplan make check-floorplan || failed=1
   step check_floorplan_fault make check-floorplan-fault || failed=1
+  step power_sources make power-sources || failed=1
+  step power_sources_fault make power-sources-fault || failed=1
+  step vt_share make vt-share VT_DB=build/flow/results/asap7/cromarty_mtc/base/3_place.odb || failed=1
+  step vt_share_fault make vt-share-fault VT_DB=build/flow/results/asap7/cromarty_mtc/base/3_place.odb || failed=1
+  step scan_sim make scan-sim || failed=1
+  step scan_sim_fault make scan-sim-fault || failed=1
+  step reset_align make reset-align || failed=1
+  step reset_align_fault make reset-align-fault || failed=1
 else
   failed=1
 fi

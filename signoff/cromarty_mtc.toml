@@ -76,8 +76,9 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives each 
 # The chip grid is assumed to run M8 straps across the block, with VDD and VSS
 # alternating every 20 um, so each rail repeats at a 40 um pitch. Each list takes
 # one ["M7", x, y] point, in um, where an M8 strap of its rail crosses an M7 strap
-# of the same rail. They stay empty until the power grid is built, and until then
-# the analysis feeds the whole M7 pins and reads low.
+# of the same rail. The lists are written by scripts/power_sources.py from the
+# placed database (make power-sources-write), and make power-sources fails when
+# they no longer match the layout.
 [power]
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [["M7", 4.8, 10.0], ["M7", 4.8, 50.0], ["M7", 4.8, 90.0], ["M7", 4.8, 130.0], ["M7", 4.8, 170.0], ["M7", 15.6, 10.0], ["M7", 15.6, 50.0], ["M7", 15.6, 90.0], ["M7", 15.6, 130.0], ["M7", 15.6, 170.0], ["M7", 26.4, 10.0], ["M7", 26.4, 50.0], ["M7", 26.4, 90.0], ["M7", 26.4, 130.0], ["M7", 26.4, 170.0], ["M7", 37.2, 10.0], ["M7", 37.2, 50.0], ["M7", 37.2, 90.0], ["M7", 37.2, 130.0], ["M7", 37.2, 170.0], ["M7", 48.0, 10.0], ["M7", 48.0, 50.0], ["M7", 48.0, 90.0], ["M7", 48.0, 130.0], ["M7", 48.0, 170.0], ["M7", 58.8, 10.0], ["M7", 58.8, 50.0], ["M7", 58.8, 90.0], ["M7", 58.8, 130.0], ["M7", 58.8, 170.0], ["M7", 69.6, 10.0], ["M7", 69.6, 50.0], ["M7", 69.6, 90.0], ["M7", 69.6, 130.0], ["M7", 69.6, 170.0], ["M7", 80.4, 10.0], ["M7", 80.4, 50.0], ["M7", 80.4, 90.0], ["M7", 80.4, 130.0], ["M7", 80.4, 170.0], ["M7", 91.2, 10.0], ["M7", 91.2, 50.0], ["M7", 91.2, 90.0], ["M7", 91.2, 130.0], ["M7", 91.2, 170.0], ["M7", 102.0, 10.0], ["M7", 102.0, 50.0], ["M7", 102.0, 90.0], ["M7", 102.0, 130.0], ["M7", 102.0, 170.0], ["M7", 112.8, 10.0], ["M7", 112.8, 50.0], ["M7", 112.8, 90.0], ["M7", 112.8, 130.0], ["M7", 112.8, 170.0], ["M7", 123.6, 10.0], ["M7", 123.6, 50.0], ["M7", 123.6, 90.0], ["M7", 123.6, 130.0], ["M7", 123.6, 170.0], ["M7", 134.4, 10.0], ["M7", 134.4, 50.0], ["M7", 134.4, 90.0], ["M7", 134.4, 130.0], ["M7", 134.4, 170.0], ["M7", 145.2, 10.0], ["M7", 145.2, 50.0], ["M7", 145.2, 90.0], ["M7", 145.2, 130.0], ["M7", 145.2, 170.0], ["M7", 156.0, 10.0], ["M7", 156.0, 50.0], ["M7", 156.0, 90.0], ["M7", 156.0, 130.0], ["M7", 156.0, 170.0], ["M7", 166.8, 10.0], ["M7", 166.8, 50.0], ["M7", 166.8, 90.0], ["M7", 166.8, 130.0], ["M7", 166.8, 170.0], ["M7", 177.6, 10.0], ["M7", 177.6, 50.0], ["M7", 177.6, 90.0], ["M7", 177.6, 130.0], ["M7", 177.6, 170.0], ["M7", 188.4, 10.0], ["M7", 188.4, 50.0], ["M7", 188.4, 90.0], ["M7", 188.4, 130.0], ["M7", 188.4, 170.0], ["M7", 199.2, 10.0], ["M7", 199.2, 50.0], ["M7", 199.2, 90.0], ["M7", 199.2, 130.0], ["M7", 199.2, 170.0], ["M7", 210.0, 10.0], ["M7", 210.0, 50.0], ["M7", 210.0, 90.0], ["M7", 210.0, 130.0], ["M7", 210.0, 170.0], ["M7", 220.8, 10.0], ["M7", 220.8, 50.0], ["M7", 220.8, 90.0], ["M7", 220.8, 130.0], ["M7", 220.8, 170.0], ["M7", 231.6, 10.0], ["M7", 231.6, 50.0], ["M7", 231.6, 90.0], ["M7", 231.6, 130.0], ["M7", 231.6, 170.0], ["M7", 242.4, 10.0], ["M7", 242.4, 50.0], ["M7", 242.4, 90.0], ["M7", 242.4, 130.0], ["M7", 242.4, 170.0], ["M7", 253.2, 10.0], ["M7", 253.2, 50.0], ["M7", 253.2, 90.0], ["M7", 253.2, 130.0], ["M7", 253.2, 170.0], ["M7", 264.0, 10.0], ["M7", 264.0, 50.0], ["M7", 264.0, 90.0], ["M7", 264.0, 130.0], ["M7", 264.0, 170.0], ["M7", 274.8, 10.0], ["M7", 274.8, 50.0], ["M7", 274.8, 90.0], ["M7", 274.8, 130.0], ["M7", 274.8, 170.0], ["M7", 285.6, 10.0], ["M7", 285.6, 50.0], ["M7", 285.6, 90.0], ["M7", 285.6, 130.0], ["M7", 285.6, 170.0]]
+sources.VSS = [["M7", 4.16, 30.0], ["M7", 4.16, 70.0], ["M7", 4.16, 110.0], ["M7", 4.16, 150.0], ["M7", 4.16, 190.0], ["M7", 14.96, 30.0], ["M7", 14.96, 70.0], ["M7", 14.96, 110.0], ["M7", 14.96, 150.0], ["M7", 14.96, 190.0], ["M7", 25.76, 30.0], ["M7", 25.76, 70.0], ["M7", 25.76, 110.0], ["M7", 25.76, 150.0], ["M7", 25.76, 190.0], ["M7", 36.56, 30.0], ["M7", 36.56, 70.0], ["M7", 36.56, 110.0], ["M7", 36.56, 150.0], ["M7", 36.56, 190.0], ["M7", 47.36, 30.0], ["M7", 47.36, 70.0], ["M7", 47.36, 110.0], ["M7", 47.36, 150.0], ["M7", 47.36, 190.0], ["M7", 58.16, 30.0], ["M7", 58.16, 70.0], ["M7", 58.16, 110.0], ["M7", 58.16, 150.0], ["M7", 58.16, 190.0], ["M7", 68.96, 30.0], ["M7", 68.96, 70.0], ["M7", 68.96, 110.0], ["M7", 68.96, 150.0], ["M7", 68.96, 190.0], ["M7", 79.76, 30.0], ["M7", 79.76, 70.0], ["M7", 79.76, 110.0], ["M7", 79.76, 150.0], ["M7", 79.76, 190.0], ["M7", 90.56, 30.0], ["M7", 90.56, 70.0], ["M7", 90.56, 110.0], ["M7", 90.56, 150.0], ["M7", 90.56, 190.0], ["M7", 101.36, 30.0], ["M7", 101.36, 70.0], ["M7", 101.36, 110.0], ["M7", 101.36, 150.0], ["M7", 101.36, 190.0], ["M7", 112.16, 30.0], ["M7", 112.16, 70.0], ["M7", 112.16, 110.0], ["M7", 112.16, 150.0], ["M7", 112.16, 190.0], ["M7", 122.96, 30.0], ["M7", 122.96, 70.0], ["M7", 122.96, 110.0], ["M7", 122.96, 150.0], ["M7", 122.96, 190.0], ["M7", 133.76, 30.0], ["M7", 133.76, 70.0], ["M7", 133.76, 110.0], ["M7", 133.76, 150.0], ["M7", 133.76, 190.0], ["M7", 144.56, 30.0], ["M7", 144.56, 70.0], ["M7", 144.56, 110.0], ["M7", 144.56, 150.0], ["M7", 144.56, 190.0], ["M7", 155.36, 30.0], ["M7", 155.36, 70.0], ["M7", 155.36, 110.0], ["M7", 155.36, 150.0], ["M7", 155.36, 190.0], ["M7", 166.16, 30.0], ["M7", 166.16, 70.0], ["M7", 166.16, 110.0], ["M7", 166.16, 150.0], ["M7", 166.16, 190.0], ["M7", 176.96, 30.0], ["M7", 176.96, 70.0], ["M7", 176.96, 110.0], ["M7", 176.96, 150.0], ["M7", 176.96, 190.0], ["M7", 187.76, 30.0], ["M7", 187.76, 70.0], ["M7", 187.76, 110.0], ["M7", 187.76, 150.0], ["M7", 187.76, 190.0], ["M7", 198.56, 30.0], ["M7", 198.56, 70.0], ["M7", 198.56, 110.0], ["M7", 198.56, 150.0], ["M7", 198.56, 190.0], ["M7", 209.36, 30.0], ["M7", 209.36, 70.0], ["M7", 209.36, 110.0], ["M7", 209.36, 150.0], ["M7", 209.36, 190.0], ["M7", 220.16, 30.0], ["M7", 220.16, 70.0], ["M7", 220.16, 110.0], ["M7", 220.16, 150.0], ["M7", 220.16, 190.0], ["M7", 230.96, 30.0], ["M7", 230.96, 70.0], ["M7", 230.96, 110.0], ["M7", 230.96, 150.0], ["M7", 230.96, 190.0], ["M7", 241.76, 30.0], ["M7", 241.76, 70.0], ["M7", 241.76, 110.0], ["M7", 241.76, 150.0], ["M7", 241.76, 190.0], ["M7", 252.56, 30.0], ["M7", 252.56, 70.0], ["M7", 252.56, 110.0], ["M7", 252.56, 150.0], ["M7", 252.56, 190.0], ["M7", 263.36, 30.0], ["M7", 263.36, 70.0], ["M7", 263.36, 110.0], ["M7", 263.36, 150.0], ["M7", 263.36, 190.0], ["M7", 274.16, 30.0], ["M7", 274.16, 70.0], ["M7", 274.16, 110.0], ["M7", 274.16, 150.0], ["M7", 274.16, 190.0], ["M7", 284.96, 30.0], ["M7", 284.96, 70.0], ["M7", 284.96, 110.0], ["M7", 284.96, 150.0], ["M7", 284.96, 190.0]]
