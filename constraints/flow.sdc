@@ -83,6 +83,16 @@ if {![info exists ::test_pins_held]} {
   # For the same reason hold from them is not checked, which keeps hold
   # buffers off their fanout trees.
   set_false_path -hold -from $test_inputs
+
+  # A scan input is selected only while scan_en is high, which happens only in
+  # shift mode at its 10 ns period (shift.sdc). The shift paths therefore get
+  # ten core periods for setup, and hold stays at the launch edge, so repair
+  # fixes their hold without timing the hold buffers at 943 ps.
+  set scan_data_pins [get_pins -hierarchical -filter "lib_pin_name == SI"]
+  if {[llength $scan_data_pins]} {
+    set_multicycle_path -setup 10 -to $scan_data_pins
+    set_multicycle_path -hold 9 -to $scan_data_pins
+  }
 }
 
 # RESETS

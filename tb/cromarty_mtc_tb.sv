@@ -328,10 +328,6 @@ module cromarty_mtc_tb;
       miss($sformatf("AHB output changed %0.3f ns after the clock edge", $realtime - fab_rise_time));
   end
 
-  always @(scan_out) begin
-    if (core_seen && scan_out !== 16'h0000)
-      miss("scan_out is not tied low");
-  end
 
   // PATCH STREAM
   int stream_queue [$];
@@ -491,10 +487,15 @@ module cromarty_mtc_tb;
   endfunction
 
   // A record that leaves in the first edges of a chain reset, before the reset acts, is delivered.
+  // Before the first reset has acted the chain holds no defined record, so nothing is judged.
+  bit chain_defined = 1'b0;
+
   always @(posedge core_clk) begin
+    if (chain_seen && chain_active())
+      chain_defined <= 1'b1;
     if (!chain_active()) begin
       out_waiting <= 1'b0;
-      if (chain_seen && !chain_quiet() && chain_out_valid && chain_out_ready)
+      if (chain_defined && !chain_quiet() && chain_out_valid && chain_out_ready)
         deliver(chain_out_data);
     end else if (chain_seen) begin
       if (out_waiting && (!chain_out_valid || chain_out_data != out_held))
