@@ -800,6 +800,31 @@ synthesized netlist, at an aspect of 1.5 (width over height). The macros take
 13,702 um2. With the synthesized 16,397 um2 of standard cells (run 01) the core
 is 56,850 um2, or 292.0 x 194.7 um. The outline is fixed at RTL freeze.
 
+The RTL is frozen at the head, exit and reset changes of the second plan
+reading (findings R13 to R15 of the design review). Its synthesized netlist
+(run 06) has 124,114 standard cells of 16,086.6 um2 (LEF footprints) beside
+the nine macros of 13,701.7 um2. At 53% starting utilization and an aspect of
+1.5 that gives the frozen outline, on which the floorplan starts at 52.98%:
+
+.. list-table:: Frozen outline (run 06)
+   :header-rows: 1
+
+   * - 
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 290.412
+     - 193.590
+     - 56,220.9
+   * - die (2.16 um margin)
+     - 294.732
+     - 197.910
+     - 58,330.4
+
+A change of the RTL after the freeze needs a reason from a report, a finding
+or a failing test, and moves the outline only if the synthesized area does.
+
 The fakeram pins lie on one vertical edge on M4, so every macro is placed R0
 (pins west) or MY (pins east) and none is rotated. Macros keep a 5 um halo, and
 a channel is at least 10 um of rows clear of the halos.
@@ -844,7 +869,7 @@ Clock trees
 
 core_clk enters at the south centre and is built as one balanced tree over
 the core, with clock wires on M5 and M6. The SRAM clock pins hang on the
-register tree at taps that arrive before the flops that drive their inputs,
+register tree at taps that arrive about 40 ps before the registers' mean,
 which meets most of the macros' 50 ps input hold without buffers. Insertion
 delay at SS is at most 350 ps and skew at most 80 ps, so that neighbours in the
 chain see the same latency. fab_clk has a small tree near ahb_slave.

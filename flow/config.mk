@@ -78,6 +78,11 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
+# Repair after global routing spent over 300 iterations at -68.8 ps on the
+# east queue's pointer path without gaining (run 06), and its incremental
+# reroute took 25 minutes. The last repair runs instead as the ECO on the
+# routed database, with extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
