@@ -87,7 +87,9 @@ if {![info exists ::test_pins_held]} {
   # A scan input is selected only while scan_en is high, which happens only in
   # shift mode at its 10 ns period (shift.sdc). The shift paths therefore get
   # ten core periods for setup, and hold stays at the launch edge, so repair
-  # fixes their hold without timing the hold buffers at 943 ps.
+  # fixes their hold without timing the hold buffers at 943 ps. The exception
+  # is the flow's alone: sign-off times these paths without it, at 10 ns in
+  # shift mode and not at all in functional mode, where scan_en is held low.
   set scan_data_pins [get_pins -hierarchical -filter "lib_pin_name == SI"]
   if {[llength $scan_data_pins]} {
     set_multicycle_path -setup 10 -to $scan_data_pins
