@@ -17,9 +17,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # DRIVERS AND LOADS
-# The chip's clock tree drives the clock pins, and the block's insertion delay
-# counts from them, so they take no driving cell.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The port limits give every input a BUFx2 driver, the clock pins included. The
+# block's insertion delay counts from the pin, after that driver.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 
 set_load 10 [all_outputs]
 set_load 4 [get_ports {chain_in_ready chain_out_valid chain_out_data*}]
