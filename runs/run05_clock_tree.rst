@@ -23,8 +23,10 @@ the root:
    ...
    5    7.5   19.5   53.2  447.1 ^ clkbuf_leaf_209_core_clk_regs/Y (BUFx12_ASAP7_75t_SL)
 
-The clock ports now take no driving cell, because the chip's tree drives
-them and the insertion delay counts from the pin. The gates were made SLVT
+The clock ports were then left without a driving cell. That was reversed
+after run 06, because the port limits give every input a BUFx2 driver and
+sign-off's sdc check failed without it. The insertion delay is measured from
+the pin, after the driver. The gates were made SLVT
 (ICGx5 for compact groups, ICGx2 otherwise). A trial (run 05b) that also left
 the 220 compact gated groups without a tree of their own changed nothing:
 
