@@ -10,29 +10,31 @@ core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
 ![Placement, run 03: macros grey, track_assoc red, conv_engine blue, csr teal, track_update orange, exit_classify yellow, patch_ingress green, result_chain purple](runs/place_run03.png)
 
-The block is **not signed off**. It is placed, not yet routed. The open items
-are listed below and in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen (doc/spec.rst, Floorplan).
+Run 06 took it from a clean checkout through the clock tree and routing; the
+figures of the layout, the sign-off verdict and the open items are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | -44.5 ps (TNS -151.3 ps, 5 endpoints, all from chain_out_ready); run 03 of the same netlist gave -28.3 ps | run 04 |
-| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,113 | bench `test=workload`, signoff bench |
-| starting utilization | 53% | 53.03% | run 03 |
-| core aspect (width / height) | 1.5 | 1.5000 (289.2 x 192.8 um) | run 03 |
-| cells, synthesized | about 50,000 planned | 122,719 (the specification corrects the plan) | run 03 |
-| SLVT share of cells | at most 28% | 18.4% at synthesis | run 03 |
-| scan chains | 16, no clock mixing | 16 stitched, chain 15 fab_clk, check_floorplan 20 of 20 | run 03 |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | passed, 4 survivors listed in the record | mutants 02 |
-| coverage, lines and branches | 90% | passed | mutants 02 |
-| bench time, all runs | 40 s aimed at | 261 s of CPU (not met) | mutants 02 |
-| clock insertion delay, skew | 350 ps, 80 ps | not run (no clock tree yet) | |
-| hold at FF | no violation | not run (no clock tree yet) | |
-| static IR drop | 3% per rail | not run (needs the routed block) | |
-| DRC, LVS, antennas | clean | not run | |
-
-Runs and their records are in `runs/`.
+| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | -21.3 ps (TNS -61.2 ps) | run 06 |
+| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,114 | bench `test=workload`, signoff bench |
+| starting utilization | 53% | 52.98% | run 06 |
+| core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 06 |
+| cells, synthesized | about 50,000 planned | 124,114 (the specification corrects the plan) | run 06 |
+| SLVT share of cells | at most 28% | 18.4% at synthesis, 14.8% after the clock tree | run 06, `make vt-share` |
+| clock insertion delay at SS, core_clk | at most 350 ps | 403.4 ps (not met) | run 06 after the tree, `make clock-tree` |
+| clock skew, core_clk, registers and SRAM pins | at most 80 ps | 113.2 ps (not met) | run 06 after the tree, `make clock-tree` |
+| fab_clk insertion, skew | 350 ps, 80 ps | 55.5 ps, 3.1 ps | run 06 after the tree |
+| hold at FF after the tree (flow estimate) | no violation | +1.0 ps, 13,076 hold buffers | run 06 |
+| scan chains | 16, no clock mixing, shift intact | 16 stitched, chain 15 fab_clk, `make scan-sim` passes | run 06 |
+| no unknown control output after reset (four-state) | none | `make xcheck` passes | |
+| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes on run 06's netlist | run 06 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | see the sign-off run | |
+| coverage, lines and branches | 90% | see the sign-off run | |
+| bench time, all runs | 40 s aimed at | about 455 s of CPU (not met) | signoff bench |
 
 ## Layout of the repository
 
@@ -52,16 +54,18 @@ Runs and their records are in `runs/`.
 ## Tools
 
 The build needs OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`)
-with OpenROAD and Yosys, Verilator 5, Python 3 and KLayout. The sign-off tool
+with OpenROAD and Yosys, Verilator 5, Icarus Verilog, Python 3 and KLayout. The sign-off tool
 `signoff` is required: only its SIGNOFF PASS counts as signed off.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and, side by side, synthesis through placement with the flow checks, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and the four-state check beside synthesis through placement, then the flow checks, `signoff run --early`, the floorplan, feed-point, SLVT and reset-alignment checks and the scan shift simulation, each with its fault case |
+| `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`) and `signoff run` with every check in both modes |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make layout-png` | the layout picture of the placed database |
+| `make clock-tree`, `make vt-share`, `make scan-sim`, `make xcheck`, `make reset-align`, `make power-sources` | the own checks one at a time; each has a `-fault` target that must see it fail |
 
 `build/` is not committed.
