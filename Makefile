@@ -23,7 +23,7 @@ FLOW_CHECKS ?= $(REPORTS)/flow_checks.rpt
 FINAL_ODB ?= $(RESULTS)/6_final.odb
 
 .PHONY: synth cell-count floorplan place flow-checks flow-checks-fault check-floorplan \
-	check-floorplan-fault early ci clean-flow cts route finish signoff own-checks power-sources
+	check-floorplan-fault early ci clean-flow cts route finish eco signoff own-checks power-sources
 
 # SYNTHESIS
 synth:
@@ -49,6 +49,18 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+
+# TIMING ECO
+# Repair on the routed database with extracted parasitics, written as the
+# fill stage of the eco variant, whose final report and GDS the flow then makes.
+ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
+
+eco: finish
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # SIGN-OFF
 # The whole flow to GDS, the project's own checks on the result, then every
