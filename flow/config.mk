@@ -84,5 +84,6 @@ export SETUP_SLACK_MARGIN     = 0
 # routed database, with extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_pre.tcl
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/drt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
