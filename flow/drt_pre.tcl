@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
           odb::dbSBox_create $swire $layer $x1 $high $x2 $y2 $type
         }
         incr cut
+        utl::info FLW 991 "Cut [$layer getName] strap of $name at x [expr {$x1 / double($units)}] along [$inst getName]."
       }
     }
   }
