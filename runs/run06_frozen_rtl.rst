@@ -68,8 +68,14 @@ straps, on u_weight_ram0 and u_patch_ram0); check_power_grid still finds VDD
 and VSS in one piece. The second attempt routed past u_weight_ram0 but
 stopped on 11 nets at the u_patch_ram0 pin edge (rd_out pins and the clock
 tap), whose straps had been cut too, so the cause there is another one. The
-channel between u_patch_ram0 and u_patch_ram1 is 20.8 um wide and takes the
-pins of both macros. Not found yet.
+layout picture (runs/grt_run06.png, after global routing) shows the likely
+one: u_patch_ram0 (MY) and u_patch_ram1 (R0) face each other across a channel
+of 20.8 um, about 10 um of rows once the halos are taken, and the signal pins
+of both macros leave into it, with only a thin column of patch_ingress cells
+between them. Global routing saw no overflow at its gcell size there, while
+detailed routing finds no way out of some pins. Wider spacing of the two
+patch macros, or one of them turned to face away, is the next change to try;
+it moves the floorplan, so it needs a new run from the floorplan on.
 
 Not done: detailed routing, fill, GDS, the ECO stage (make eco, written but
 not run), the final report and every sign-off check of the layout.

@@ -4,7 +4,8 @@ Runs
 Each run is named by its number. The flow runs use flow/config.mk at 8
 threads. Timing is at the slow corner with ideal clocks, scan flops, clock
 gates, 5% OCV and the 28 ps setup uncertainty in. Hold is at the fast corner
-before any clock tree, so it only shows where repair will be needed.
+before any clock tree, so it only shows where repair will be needed, except
+where a row says after the tree.
 
 .. list-table:: Run table
    :header-rows: 1
@@ -72,3 +73,21 @@ before any clock tree, so it only shows where repair will be needed.
      -
      -
      - mutants02.rst
+   * - 05
+     - run-03 placement through the clock tree and global route (RTL before the freeze)
+     - -65.4 after the tree
+     - -311.9
+     - -4.9 after the tree
+     - none at global route
+     - not routed
+     - 135,728 cells after the tree
+     - run05_clock_tree.rst
+   * - 06
+     - frozen RTL, clean checkout, through global route; detailed route stops at DRT-0255
+     - -21.3 placed, -60.0 after the tree
+     - -61.2 placed, -301.5 after the tree
+     - +1.0 after the tree
+     - none (20.6% used)
+     - not reached
+     - 18,871 (137,513 cells) after the tree
+     - run06_frozen_rtl.rst

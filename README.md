@@ -8,12 +8,13 @@ sums each track's embeddings and classifies the track when it leaves the belt.
 Its 64-bit records join a chain that runs through six abutted instances. The
 core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
-![Placement, run 03: macros grey, track_assoc red, conv_engine blue, csr teal, track_update orange, exit_classify yellow, patch_ingress green, result_chain purple](runs/place_run03.png)
+![Placement after global routing, run 06: macros grey, track_assoc red, conv_engine blue, csr teal, track_update orange, exit_classify yellow, patch_ingress green, result_chain purple](runs/grt_run06.png)
 
 The block is **not signed off**. The RTL is frozen (doc/spec.rst, Floorplan).
-Run 06 took it from a clean checkout through the clock tree and routing; the
-figures of the layout, the sign-off verdict and the open items are listed
-below and in `signoff/pending`.
+Run 06 took it from a clean checkout through placement, the clock tree and
+global routing. Detailed routing stops at DRT-0255 on nets at the pin edge of
+u_patch_ram0, so there is no GDS yet, and the layout checks of `signoff` have
+not run. The open items are in `signoff/pending` and `runs/run06_frozen_rtl.rst`.
 
 ## Targets and results
 
@@ -34,7 +35,11 @@ below and in `signoff/pending`.
 | reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes on run 06's netlist | run 06 |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | see the sign-off run | |
 | coverage, lines and branches | 90% | see the sign-off run | |
-| bench time, all runs | 40 s aimed at | about 455 s of CPU (not met) | signoff bench |
+| bench time, all runs | 40 s aimed at | 491 s of CPU (not met) | signoff bench |
+| global route | no overflow | no overflow, 20.6% used, no antenna violation | run 06 |
+| detailed route, DRC, LVS, antennas | clean | not reached: DRT-0255 at the u_patch_ram0 pin edge | run 06 |
+| setup and hold at sign-off, static IR drop (3% per rail), power | as the limits | not run (no routed database) | |
+| timing ECO on the routed database | last violations fixed | `make eco` written, not run | |
 
 ## Layout of the repository
 
