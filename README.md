@@ -67,6 +67,7 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, Python 3 and KLayout. The 
 | command | what it does |
 |---|---|
 | `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and the four-state check beside synthesis through placement, then the flow checks, `signoff run --early`, the floorplan, feed-point, SLVT and reset-alignment checks and the scan shift simulation, each with its fault case |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`), as the `eco` variant with its own final report and GDS; not yet run |
 | `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`) and `signoff run` with every check in both modes |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
