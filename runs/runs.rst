@@ -91,3 +91,12 @@ where a row says after the tree.
      - not reached
      - 18,871 (137,513 cells) after the tree
      - run06_frozen_rtl.rst
+   * - mutants 03
+     - signoff lock, design, bench, coverage, mutants on the frozen RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants03.rst

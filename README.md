@@ -33,9 +33,9 @@ not run. The open items are in `signoff/pending` and `runs/run06_frozen_rtl.rst`
 | scan chains | 16, no clock mixing, shift intact | 16 stitched, chain 15 fab_clk, `make scan-sim` passes | run 06 |
 | no unknown control output after reset (four-state) | none | `make xcheck` passes | |
 | reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes on run 06's netlist | run 06 |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | see the sign-off run | |
-| coverage, lines and branches | 90% | see the sign-off run | |
-| bench time, all runs | 40 s aimed at | 491 s of CPU (not met) | signoff bench |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | passed, 4 survivors listed in the record | mutants 03 |
+| coverage, lines and branches | 90% | passed | mutants 03 |
+| bench time, all runs | 40 s aimed at | 491 s of CPU (not met) | mutants 03 |
 | global route | no overflow | no overflow, 20.6% used, no antenna violation | run 06 |
 | detailed route, DRC, LVS, antennas | clean | not reached: DRT-0255 at the u_patch_ram0 pin edge | run 06 |
 | setup and hold at sign-off, static IR drop (3% per rail), power | as the limits | not run (no routed database) | |
