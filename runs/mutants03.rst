@@ -17,13 +17,13 @@ on the frozen RTL with the twelve bench runs:
 Both mutant bars are met. Four mutants survive and are kept as known
 weaknesses of the bench:
 
-* u_act_ram1 enable stuck at 1 (ram_256x64.sv): an extra read of the
-  activation memory changes no result;
-* sweep_live stuck at 1 in the meta write of track_update: writing the meta
-  word of a slot that is not live changes nothing the bench can see, since the
-  word is written again before it is read;
+* u_act_ram1 enable stuck at 1 (ram_256x64.sv), an extra read of the
+  activation memory;
+* sweep_live stuck at 1 in the meta write of track_update, a meta write of a
+  slot that is not live;
 * the head term of pad_even in conv_engine stuck at 1;
-* a stuck-at-1 on the L1 patch read enable in conv_engine (control group).
+* the L1 term of the patch read enable in conv_engine stuck at 1 (control
+  group).
 
-The first three survived in mutants 02 as well. The bench time is still far
+All four survived in mutants 02 as well, and no test was added for them yet. The bench time is still far
 over the 40 s aimed at.
