@@ -143,7 +143,14 @@ set east 0
 foreach port [concat chain_out_valid $data_out] {
   incr east [place_near [flop_driving [port_net $port]] $east_x [pin_y $port]]
 }
-if { [llength $both] != 0 || $west != 128 || $east != 65 } {
-  utl::error FLW 952 "Chain ends: found $west west and $east east flops, and [llength $both] that depend on both ends."
+# The east queue's pointer, count and free flag also hang on chain_out_ready,
+# and after the tree of run 06 the pointer path from the port missed by 60 ps:
+# they go beside the port too.
+set queue 0
+foreach inst $from_east {
+  incr queue [place_near $inst $east_x [pin_y chain_out_ready]]
 }
-puts "Chain ends: $west flops fixed beside the west pins, $east beside the east pins"
+if { [llength $both] != 0 || $west != 128 || $east != 65 || $queue < 1 || $queue > 16 } {
+  utl::error FLW 952 "Chain ends: found $west west, $east east and $queue queue flops, and [llength $both] that depend on both ends."
+}
+puts "Chain ends: $west flops fixed beside the west pins, $east beside the east pins, $queue queue flops beside chain_out_ready"

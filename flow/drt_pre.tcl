@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
           if {$via eq "NULL"} {
             set via [$wire getBlockVia]
           }
-          if {[string match via5_6* [$via getName]]} {
+          if {[string match via5_6* [$via getName]] || [string match via4_5* [$via getName]]} {
             odb::dbSBox_destroy $wire
           }
           continue

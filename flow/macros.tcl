@@ -57,24 +57,72 @@ set core_y0 [$core yMin]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 
+# M5 STRAPS
+# The core grid's M5 straps run over the macros (flow/pdn.tcl). The SRAM signal
+# pins are 24 nm squares on M4 along one edge, and a strap over that edge leaves
+# the router no way out of some of them (DRT-0255 at u_weight_ram0 and
+# u_patch_ram0, run 06). Every pin edge is therefore moved, by whole sites, to
+# at least a micron from the band that the strap pair takes in each pitch. The
+# strap figures are read from the grid script, so the two cannot drift apart.
+set pdn_text [read [open $::env(PDN_TCL)]]
+if { ![regexp {add_pdn_stripe[^\n]*-layer M5[^\n]*} $pdn_text m5_line] } {
+  utl::error FLW 925 "No M5 strap line in $::env(PDN_TCL)."
+}
+foreach key {width spacing pitch offset} {
+  if { ![regexp -- "-$key (\[0-9.\]+)" $m5_line -> value] } {
+    utl::error FLW 926 "The M5 strap line has no -$key."
+  }
+  set m5_$key [expr { round($value * $dbu) }]
+}
+# The pair takes [offset - width/2, offset + width/2 + spacing + width] of
+# each pitch, counted from the core's west edge.
+# Hooks are sourced inside a procedure, so what the procedures below share
+# is global.
+set ::strap_band [list [expr { $m5_offset - $m5_width / 2 }] \
+  [expr { $m5_offset + $m5_width / 2 + $m5_spacing + $m5_width }] $m5_pitch \
+  [expr { round(1.0 * $dbu) }] [$core xMin] $site_width]
+
+proc pin_edge { x width orientation } {
+  return [expr { $orientation eq "MY" ? $x + $width : $x }]
+}
+proc edge_clear { edge } {
+  lassign $::strap_band low high pitch clear x0
+  set r [expr { ($edge - $x0) % $pitch }]
+  return [expr { $r >= $high + $clear && $r <= $low + $pitch - $clear }]
+}
+# Steps a macro's x by whole sites in one direction until its pin edge is clear.
+proc clear_of_straps { x width orientation direction } {
+  set site [lindex $::strap_band 5]
+  for { set step 0 } { $step < 200 } { incr step } {
+    if { [edge_clear [pin_edge $x $width $orientation]] } {
+      return $x
+    }
+    incr x [expr { $direction * $site }]
+  }
+  utl::error FLW 927 "No strap-free pin edge found near $x."
+}
+
 # NORTH BAND
-# West to east: the patch ping-pong facing its channel, the weight macro
-# facing the MAC array, the second weight macro facing it from the east, and
-# the first activation macro against the east edge facing its channel.
+# West to east: the two patch macros, each facing east into a channel of its
+# own, the weight macro facing the MAC array, the second weight macro facing it
+# from the east, and the first activation macro against the east edge facing
+# its channel. In run 06 the patch macros faced each other across one channel
+# that held the pins of both, and detailed routing found no way out of some
+# of u_patch_ram0's pins.
 lassign [macro_size [dict get $macros u_patch_ram0]] patch_width north_height
 lassign [macro_size [dict get $macros u_weight_ram0]] weight_width
 lassign [macro_size [dict get $macros u_act_ram0]] act_width
 set north_y [snap [expr { $core_y1 - $north_height }] $row_y $row_height]
 
-set patch0_x $core_x0
-set patch1_x [snap_up [expr { $patch0_x + $patch_width + 2 * $halo + $channel }] $row_x $site_width]
-set weight0_x [snap_up [expr { $patch1_x + $patch_width + 2 * $halo }] $row_x $site_width]
-set act0_x [snap [expr { $core_x1 - $act_width }] $row_x $site_width]
-set weight1_x [snap [expr { $act0_x - 2 * $halo - $channel - $weight_width }] $row_x $site_width]
+set patch0_x [clear_of_straps $core_x0 $patch_width MY 1]
+set patch1_x [clear_of_straps [snap_up [expr { $patch0_x + $patch_width + 2 * $halo + $channel }] $row_x $site_width] $patch_width MY 1]
+set weight0_x [clear_of_straps [snap_up [expr { $patch1_x + $patch_width + 2 * $halo + $channel }] $row_x $site_width] $weight_width MY 1]
+set act0_x [clear_of_straps [snap [expr { $core_x1 - $act_width }] $row_x $site_width] $act_width R0 -1]
+set weight1_x [clear_of_straps [snap [expr { $act0_x - 2 * $halo - $channel - $weight_width }] $row_x $site_width] $weight_width R0 -1]
 
 set placements [list \
   u_patch_ram0 $patch0_x $north_y MY \
-  u_patch_ram1 $patch1_x $north_y R0 \
+  u_patch_ram1 $patch1_x $north_y MY \
   u_weight_ram0 $weight0_x $north_y MY \
   u_weight_ram1 $weight1_x $north_y R0 \
   u_act_ram0 $act0_x $north_y R0]
@@ -90,9 +138,9 @@ set south_top [expr { $north_y - 2 * $halo }]
 
 set act1_y [snap [expr { $south_top - $act1_height }] $row_y $row_height]
 set sum_y [snap [expr { $south_top - $sum_height }] $row_y $row_height]
-set sum1_x [snap [expr { $act0_x - 2 * $halo - $channel - $sum_width }] $row_x $site_width]
-set sum0_x [snap [expr { $sum1_x - 2 * $halo - $track_channel - $sum_width }] $row_x $site_width]
-set meta_x [snap [expr { ($sum0_x + $sum_width + $sum1_x - $meta_width) / 2 }] $row_x $site_width]
+set sum1_x [clear_of_straps [snap [expr { $act0_x - 2 * $halo - $channel - $sum_width }] $row_x $site_width] $sum_width R0 -1]
+set sum0_x [clear_of_straps [snap [expr { $sum1_x - 2 * $halo - $track_channel - $sum_width }] $row_x $site_width] $sum_width MY -1]
+set meta_x [clear_of_straps [snap [expr { ($sum0_x + $sum_width + $sum1_x - $meta_width) / 2 }] $row_x $site_width] $meta_width R0 -1]
 set meta_y [snap [expr { $south_top - $meta_height }] $row_y $row_height]
 
 lappend placements \
@@ -122,6 +170,7 @@ set halo_um [expr { double($halo) / $dbu }]
 set mac_slot [gap_um $weight0_x $weight_width $weight1_x]
 set checks [list \
   "patch channel" [expr { [gap_um $patch0_x $patch_width $patch1_x] - 2 * $halo_um }] \
+  "second patch channel" [expr { [gap_um $patch1_x $patch_width $weight0_x] - 2 * $halo_um }] \
   "MAC array" [expr { $mac_slot - 2 * $halo_um }] \
   "activation channel" [expr { [gap_um $weight1_x $weight_width $act0_x] - 2 * $halo_um }] \
   "sum channel" [expr { [gap_um $sum1_x $sum_width $act0_x] - 2 * $halo_um }] \
