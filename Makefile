@@ -64,10 +64,13 @@ eco: finish
 
 # SIGN-OFF
 # The whole flow to GDS, the project's own checks on the result, then every
-# check of the sign-off command in both modes.
+# check of the sign-off command in both modes. A failing own check does not
+# stop the sign-off run, and either failure fails the target.
 signoff: finish
-	$(MAKE) --no-print-directory own-checks
-	signoff run signoff/$(DESIGN).toml --out build/signoff
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff || status=1; \
+	exit $$status
 
 own-checks:
 	bash scripts/own_checks.sh
