@@ -66,10 +66,12 @@ eco: finish
 # The whole flow to GDS, the project's own checks on the result, then every
 # check of the sign-off command in both modes. A failing own check does not
 # stop the sign-off run, and either failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff: finish
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff || status=1; \
+	bash scripts/own_checks.sh || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	exit $$status
 
 own-checks:
