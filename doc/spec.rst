@@ -827,12 +827,16 @@ or a failing test, and moves the outline only if the synthesized area does.
 
 The fakeram pins lie on one vertical edge on M4, so every macro is placed R0
 (pins west) or MY (pins east) and none is rotated. Macros keep a 5 um halo, and
-a channel is at least 10 um of rows clear of the halos.
+a channel is at least 10 um of rows clear of the halos. Each channel takes
+the pins of one macro only. Every pin edge stands at least 1 um clear of the
+core grid's M5 straps, which run over the macros, so that the router can leave
+each 24 nm pin on M4 or M5 (a strap over a pin edge left pins with no way out in
+run 06).
 
 * North band, against the north edge, west to east: u_patch_ram0 (MY) and
-  u_patch_ram1 (R0) facing a channel with the patch read and write logic,
-  u_weight_ram0 (MY), the MAC array, u_weight_ram1 (R0), and u_act_ram0 (R0) at
-  the east end facing the activation logic.
+  u_patch_ram1 (MY), each facing east into a channel of its own with the patch
+  read and write logic, u_weight_ram0 (MY), the MAC array, u_weight_ram1 (R0),
+  and u_act_ram0 (R0) at the east end facing the activation logic.
 * The 32 lanes are stacked as horizontal slices over the 84 um between the
   weight macros. The weight registers sit level with the read pins in the
   lowest 37 um of each macro. The activation broadcast runs as a vertical spine
