@@ -29,7 +29,23 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Cells that repair left as they were are locked while the legalizer runs, so
+# that only new and resized cells move, and are set back to placed after it.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} {
+    continue
+  }
+  if {[lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 
 # REROUTE
