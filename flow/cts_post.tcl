@@ -4,6 +4,7 @@ orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] tree_trim.tcl]
 source [file join [file dirname [info script]] sram_taps.tcl]
 
 # PORT BUDGETS
