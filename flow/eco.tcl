@@ -30,6 +30,27 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# HOLD MISSES LEFT BY REPAIR
+# Repair after the tree of run 07 stopped with RSZ-0064 at -29.9 ps on 300 scan
+# inputs, where it found no move for thousands of iterations. Each endpoint
+# still short of the margin gets a series of BUFx2 cells at its pin, about
+# 9 ps each at FF, enough to cover its slack and the margin.
+set hold_step 9e-12
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+set added 0
+set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+foreach path_end $ends {
+  set pin [$path_end pin]
+  set count [expr {int(ceil(($hold_margin - [$path_end slack]) / $hold_step))}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    incr added
+  }
+}
+utl::info FLW 981 "ECO hold: $added buffers at [llength $ends] endpoints left by repair."
+
 # Cells that repair left as they were are locked while the legalizer runs, so
 # that only new and resized cells move, and are set back to placed after it.
 set locked {}
