@@ -80,21 +80,92 @@ foreach key {width spacing pitch offset} {
 # is global.
 set ::strap_band [list [expr { $m5_offset - $m5_width / 2 }] \
   [expr { $m5_offset + $m5_width / 2 + $m5_spacing + $m5_width }] $m5_pitch \
-  [expr { round(1.0 * $dbu) }] [$core xMin] $site_width]
+  [expr { round(1.0 * $dbu) }] [$core xMin] $site_width $row_height]
+
+# ROUTING TRACKS
+# Every SRAM signal pin is a 24 or 36 nm square on M4 at the pin edge, and the
+# macro blocks M1 to M4 right up to it. In run 07 the pins lay 6 nm off the M4
+# tracks, the router found no planar access to any macro pin (macroValidPlanarAp
+# 0) and its via access failed on the pins of u_patch_ram1 and u_weight_ram0
+# (DRT-0255), both with an M5 track crossing the pin. Each macro therefore
+# stands on a row where its pins' centres lie on M4 tracks, and at an x where
+# no M5 track crosses its pins, as on the five macros that routed.
+set tech [ord::get_db_tech]
+proc track_pattern { layer axis } {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if { $grid eq "NULL" } {
+    utl::error FLW 928 "No $layer tracks."
+  }
+  set patterns [expr { $axis eq "y" ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX] }]
+  if { $patterns != 1 } {
+    utl::error FLW 929 "$layer has $patterns track patterns in $axis, one expected."
+  }
+  set pattern [expr { $axis eq "y" ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0] }]
+  lassign $pattern origin count step
+  return [list $origin $step]
+}
+set ::m4_tracks [track_pattern M4 y]
+set ::m5_tracks [track_pattern M5 x]
+
+# Centre offset of a master's signal pins across the M4 tracks, and their width.
+proc pin_geometry { master } {
+  lassign $::m4_tracks origin step
+  set offsets {}
+  set width 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend offsets [expr { (([$box yMin] + [$box yMax]) / 2) % $step }]
+        set width [expr { max($width, [$box xMax] - [$box xMin]) }]
+      }
+    }
+  }
+  set offsets [lsort -unique $offsets]
+  if { [llength $offsets] != 1 } {
+    utl::error FLW 930 "[$master getName] pins lie at offsets $offsets across the M4 tracks."
+  }
+  return [list [lindex $offsets 0] $width]
+}
+
+# Steps a macro's y down by whole rows until its pins sit on M4 tracks.
+proc on_m4_tracks { y master } {
+  lassign $::m4_tracks origin step
+  lassign [pin_geometry $master] offset
+  set row_height [lindex $::strap_band 6]
+  for { set rows 0 } { $rows < 64 } { incr rows } {
+    if { ($y + $offset - $origin) % $step == 0 } {
+      return $y
+    }
+    incr y [expr { -$row_height }]
+  }
+  utl::error FLW 931 "No row puts the pins of [$master getName] on M4 tracks."
+}
 
 proc pin_edge { x width orientation } {
   return [expr { $orientation eq "MY" ? $x + $width : $x }]
 }
-proc edge_clear { edge } {
+proc edge_clear { edge pin_width orientation } {
   lassign $::strap_band low high pitch clear x0
   set r [expr { ($edge - $x0) % $pitch }]
-  return [expr { $r >= $high + $clear && $r <= $low + $pitch - $clear }]
+  if { $r < $high + $clear || $r > $low + $pitch - $clear } {
+    return 0
+  }
+  # No M5 track within the pin's x span.
+  lassign $::m5_tracks origin step
+  set pin_x0 [expr { $orientation eq "MY" ? $edge - $pin_width : $edge }]
+  set first [expr { $origin + int(ceil(double($pin_x0 - $origin) / $step)) * $step }]
+  return [expr { $first > $pin_x0 + $pin_width }]
 }
-# Steps a macro's x by whole sites in one direction until its pin edge is clear.
-proc clear_of_straps { x width orientation direction } {
+# Steps a macro's x by whole sites in one direction until its pin edge is clear
+# of the straps and of the M5 tracks.
+proc clear_of_straps { x width orientation direction {master NULL} } {
   set site [lindex $::strap_band 5]
+  set pin_width [expr { $master eq "NULL" ? 0 : [lindex [pin_geometry $master] 1] }]
   for { set step 0 } { $step < 200 } { incr step } {
-    if { [edge_clear [pin_edge $x $width $orientation]] } {
+    if { [edge_clear [pin_edge $x $width $orientation] $pin_width $orientation] } {
       return $x
     }
     incr x [expr { $direction * $site }]
@@ -112,13 +183,22 @@ proc clear_of_straps { x width orientation direction } {
 lassign [macro_size [dict get $macros u_patch_ram0]] patch_width north_height
 lassign [macro_size [dict get $macros u_weight_ram0]] weight_width
 lassign [macro_size [dict get $macros u_act_ram0]] act_width
-set north_y [snap [expr { $core_y1 - $north_height }] $row_y $row_height]
+proc master_of { name } {
+  upvar macros macros
+  return [[dict get $macros $name] getMaster]
+}
+set north_y [on_m4_tracks [snap [expr { $core_y1 - $north_height }] $row_y $row_height] [master_of u_patch_ram0]]
+foreach name {u_patch_ram1 u_weight_ram0 u_weight_ram1 u_act_ram0} {
+  if { [on_m4_tracks $north_y [master_of $name]] != $north_y } {
+    utl::error FLW 932 "$name pins are not on M4 tracks at the north band's y."
+  }
+}
 
-set patch0_x [clear_of_straps $core_x0 $patch_width MY 1]
-set patch1_x [clear_of_straps [snap_up [expr { $patch0_x + $patch_width + 2 * $halo + $channel }] $row_x $site_width] $patch_width MY 1]
-set weight0_x [clear_of_straps [snap_up [expr { $patch1_x + $patch_width + 2 * $halo + $channel }] $row_x $site_width] $weight_width MY 1]
-set act0_x [clear_of_straps [snap [expr { $core_x1 - $act_width }] $row_x $site_width] $act_width R0 -1]
-set weight1_x [clear_of_straps [snap [expr { $act0_x - 2 * $halo - $channel - $weight_width }] $row_x $site_width] $weight_width R0 -1]
+set patch0_x [clear_of_straps $core_x0 $patch_width MY 1 [master_of u_patch_ram0]]
+set patch1_x [clear_of_straps [snap_up [expr { $patch0_x + $patch_width + 2 * $halo + $channel }] $row_x $site_width] $patch_width MY 1 [master_of u_patch_ram1]]
+set weight0_x [clear_of_straps [snap_up [expr { $patch1_x + $patch_width + 2 * $halo + $channel }] $row_x $site_width] $weight_width MY 1 [master_of u_weight_ram0]]
+set act0_x [clear_of_straps [snap [expr { $core_x1 - $act_width }] $row_x $site_width] $act_width R0 -1 [master_of u_act_ram0]]
+set weight1_x [clear_of_straps [snap [expr { $act0_x - 2 * $halo - $channel - $weight_width }] $row_x $site_width] $weight_width R0 -1 [master_of u_weight_ram1]]
 
 set placements [list \
   u_patch_ram0 $patch0_x $north_y MY \
@@ -136,12 +216,12 @@ lassign [macro_size [dict get $macros u_sum_ram0]] sum_width sum_height
 lassign [macro_size [dict get $macros u_meta_ram]] meta_width meta_height
 set south_top [expr { $north_y - 2 * $halo }]
 
-set act1_y [snap [expr { $south_top - $act1_height }] $row_y $row_height]
-set sum_y [snap [expr { $south_top - $sum_height }] $row_y $row_height]
-set sum1_x [clear_of_straps [snap [expr { $act0_x - 2 * $halo - $channel - $sum_width }] $row_x $site_width] $sum_width R0 -1]
-set sum0_x [clear_of_straps [snap [expr { $sum1_x - 2 * $halo - $track_channel - $sum_width }] $row_x $site_width] $sum_width MY -1]
-set meta_x [clear_of_straps [snap [expr { ($sum0_x + $sum_width + $sum1_x - $meta_width) / 2 }] $row_x $site_width] $meta_width R0 -1]
-set meta_y [snap [expr { $south_top - $meta_height }] $row_y $row_height]
+set act1_y [on_m4_tracks [snap [expr { $south_top - $act1_height }] $row_y $row_height] [master_of u_act_ram1]]
+set sum_y [on_m4_tracks [snap [expr { $south_top - $sum_height }] $row_y $row_height] [master_of u_sum_ram0]]
+set sum1_x [clear_of_straps [snap [expr { $act0_x - 2 * $halo - $channel - $sum_width }] $row_x $site_width] $sum_width R0 -1 [master_of u_sum_ram1]]
+set sum0_x [clear_of_straps [snap [expr { $sum1_x - 2 * $halo - $track_channel - $sum_width }] $row_x $site_width] $sum_width MY -1 [master_of u_sum_ram0]]
+set meta_x [clear_of_straps [snap [expr { ($sum0_x + $sum_width + $sum1_x - $meta_width) / 2 }] $row_x $site_width] $meta_width R0 -1 [master_of u_meta_ram]]
+set meta_y [on_m4_tracks [snap [expr { $south_top - $meta_height }] $row_y $row_height] [master_of u_meta_ram]]
 
 lappend placements \
   u_act_ram1 $act0_x $act1_y R0 \
