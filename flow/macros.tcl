@@ -130,8 +130,9 @@ proc pin_geometry { master } {
   return [list [lindex $offsets 0] $width]
 }
 
-# Steps a macro's y down by whole rows until its pins sit on M4 tracks.
-proc on_m4_tracks { y master } {
+# Steps a macro's y by whole rows, down by default, until its pins sit on M4
+# tracks.
+proc on_m4_tracks { y master {direction -1} } {
   lassign $::m4_tracks origin step
   lassign [pin_geometry $master] offset
   set row_height [lindex $::strap_band 6]
@@ -139,7 +140,7 @@ proc on_m4_tracks { y master } {
     if { ($y + $offset - $origin) % $step == 0 } {
       return $y
     }
-    incr y [expr { -$row_height }]
+    incr y [expr { $direction * $row_height }]
   }
   utl::error FLW 931 "No row puts the pins of [$master getName] on M4 tracks."
 }
@@ -216,12 +217,15 @@ lassign [macro_size [dict get $macros u_sum_ram0]] sum_width sum_height
 lassign [macro_size [dict get $macros u_meta_ram]] meta_width meta_height
 set south_top [expr { $north_y - 2 * $halo }]
 
-set act1_y [on_m4_tracks [snap [expr { $south_top - $act1_height }] $row_y $row_height] [master_of u_act_ram1]]
-set sum_y [on_m4_tracks [snap [expr { $south_top - $sum_height }] $row_y $row_height] [master_of u_sum_ram0]]
+# The south band steps up, not down, so that the halos of the two bands
+# overlap by less than a track period of rows and no thin strip of rows is left
+# between them.
+set act1_y [on_m4_tracks [snap [expr { $south_top - $act1_height }] $row_y $row_height] [master_of u_act_ram1] 1]
+set sum_y [on_m4_tracks [snap [expr { $south_top - $sum_height }] $row_y $row_height] [master_of u_sum_ram0] 1]
 set sum1_x [clear_of_straps [snap [expr { $act0_x - 2 * $halo - $channel - $sum_width }] $row_x $site_width] $sum_width R0 -1 [master_of u_sum_ram1]]
 set sum0_x [clear_of_straps [snap [expr { $sum1_x - 2 * $halo - $track_channel - $sum_width }] $row_x $site_width] $sum_width MY -1 [master_of u_sum_ram0]]
 set meta_x [clear_of_straps [snap [expr { ($sum0_x + $sum_width + $sum1_x - $meta_width) / 2 }] $row_x $site_width] $meta_width R0 -1 [master_of u_meta_ram]]
-set meta_y [on_m4_tracks [snap [expr { $south_top - $meta_height }] $row_y $row_height] [master_of u_meta_ram]]
+set meta_y [on_m4_tracks [snap [expr { $south_top - $meta_height }] $row_y $row_height] [master_of u_meta_ram] 1]
 
 lappend placements \
   u_act_ram1 $act0_x $act1_y R0 \

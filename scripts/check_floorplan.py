@@ -177,8 +177,9 @@ def check_macros(checker, block):
         for side, gap in (("west", box.xMin() - core.xMin()), ("east", core.xMax() - box.xMax()),
                           ("south", box.yMin() - core.yMin()), ("north", core.yMax() - box.yMax())):
             pitch = site.getWidth() if side in ("west", "east") else site.getHeight()
+            # A gap inside the halo holds no rows: the strip is absent.
             rows_um = um(gap - halo, block)
-            if gap >= pitch and rows_um < EDGE_STRIP_UM:
+            if gap - halo >= pitch and rows_um < EDGE_STRIP_UM:
                 narrow.append(f"{macro_name(inst)} {side} edge {rows_um:.2f} um")
     checker.check("channels", not narrow, f"narrow strips {narrow}")
 
