@@ -831,7 +831,12 @@ a channel is at least 10 um of rows clear of the halos. Each channel takes
 the pins of one macro only. Every pin edge stands at least 1 um clear of the
 core grid's M5 straps, which run over the macros, so that the router can leave
 each 24 nm pin on M4 or M5 (a strap over a pin edge left pins with no way out in
-run 06).
+run 06). Each macro stands on a row that puts its pins' centres on the M4
+tracks, and at an x where no M5 track crosses a pin, so that the router reaches
+every pin on M4 (in run 07 the pins lay 6 nm off the tracks, no pin had a planar
+access point and detailed routing stopped at pins of two macros). The south
+band steps up onto the tracks, so that its halos overlap the north band's and
+no thin strip of rows lies between the bands.
 
 * North band, against the north edge, west to east: u_patch_ram0 (MY) and
   u_patch_ram1 (MY), each facing east into a channel of its own with the patch

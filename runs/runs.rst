@@ -91,6 +91,24 @@ where a row says after the tree.
      - not reached
      - 18,871 (137,513 cells) after the tree
      - run06_frozen_rtl.rst
+   * - 07
+     - patch macros in channels of their own, queue flops by chain_out_ready, tree trim; detailed route stops at DRT-0255
+     - +41.6 placed, +4.8 after the tree
+     - 0 placed, 0 after the tree
+     - -29.9 after the tree
+     - none (9 extra iterations)
+     - not reached
+     - 5,442 hold buffers after the tree
+     - run07_macro_pins.rst
+   * - 08
+     - SRAM pins on the M4 tracks; detailed route stopped in its first repair pass for time
+     - +45.9 placed, +3.0 after the tree
+     - 0 placed, 0 after the tree
+     - -35.5 after the tree
+     - none (20.37% used)
+     - 46,521 after the first pass, 34,992 at 30% of the second
+     - 18,887.4 (137,983 cells) after the tree
+     - run07_macro_pins.rst
    * - mutants 03
      - signoff lock, design, bench, coverage, mutants on the frozen RTL
      -

@@ -8,38 +8,40 @@ sums each track's embeddings and classifies the track when it leaves the belt.
 Its 64-bit records join a chain that runs through six abutted instances. The
 core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
-![Placement after global routing, run 06: macros grey, track_assoc red, conv_engine blue, csr teal, track_update orange, exit_classify yellow, patch_ingress green, result_chain purple](runs/grt_run06.png)
+![Placement after global routing, run 06 (before the macro moves of runs 07 and 08): macros grey, track_assoc red, conv_engine blue, csr teal, track_update orange, exit_classify yellow, patch_ingress green, result_chain purple](runs/grt_run06.png)
 
 The block is **not signed off**. The RTL is frozen (doc/spec.rst, Floorplan).
-Run 06 took it from a clean checkout through placement, the clock tree and
-global routing. Detailed routing stops at DRT-0255 on nets at the pin edge of
-u_patch_ram0, so there is no GDS yet, and the layout checks of `signoff` have
-not run. The open items are in `signoff/pending` and `runs/run06_frozen_rtl.rst`.
+Runs 06 and 07 stopped in detailed routing at DRT-0255 on SRAM pins, which lay
+6 nm off the M4 tracks so that no pin had a planar access point. Run 08 put
+every SRAM pin on the M4 tracks and passed pin access and the router's first
+pass (46,521 violations left); it was stopped in the second pass for time, so
+there is no GDS yet and the layout checks of `signoff` have not run. The open
+items are in `signoff/pending` and `runs/run07_macro_pins.rst`.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | -21.3 ps (TNS -61.2 ps) | run 06 |
+| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +45.9 ps (TNS 0) | run 08 |
 | mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,114 | bench `test=workload`, signoff bench |
 | starting utilization | 53% | 52.98% | run 06 |
 | core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 06 |
 | cells, synthesized | about 50,000 planned | 124,114 (the specification corrects the plan) | run 06 |
-| SLVT share of cells | at most 28% | 18.4% at synthesis, 14.8% after the clock tree | run 06, `make vt-share` |
-| clock insertion delay at SS, core_clk | at most 350 ps | 403.4 ps (not met) | run 06 after the tree, `make clock-tree` |
-| clock skew, core_clk, registers and SRAM pins | at most 80 ps | 113.2 ps (not met) | run 06 after the tree, `make clock-tree` |
+| SLVT share of cells | at most 28% | 18.4% at synthesis, 14.7% after the clock tree | run 08, cell count on 4_cts.odb |
+| clock insertion delay at SS, core_clk | at most 350 ps | 469.9 ps (not met; 403.4 ps in run 06) | run 07 after the tree, own script on 4_cts.odb |
+| clock skew, core_clk, registers | at most 80 ps | 126.5 ps (not met; 113.2 ps in run 06) | run 07 after the tree, own script on 4_cts.odb |
 | fab_clk insertion, skew | 350 ps, 80 ps | 55.5 ps, 3.1 ps | run 06 after the tree |
-| hold at FF after the tree (flow estimate) | no violation | +1.0 ps, 13,076 hold buffers | run 06 |
+| hold at FF after the tree (flow estimate) | no violation | -35.5 ps with 13,754 hold buffers (RSZ-0064 on scan inputs, not met) | run 08 |
 | scan chains | 16, no clock mixing, shift intact | 16 stitched, chain 15 fab_clk, `make scan-sim` passes | run 06 |
 | no unknown control output after reset (four-state) | none | `make xcheck` passes | |
 | reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes on run 06's netlist | run 06 |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | passed, 4 survivors listed in the record | mutants 03 |
 | coverage, lines and branches | 90% | passed | mutants 03 |
 | bench time, all runs | 40 s aimed at | 491 s of CPU (not met) | mutants 03 |
-| global route | no overflow | no overflow, 20.6% used, no antenna violation | run 06 |
-| detailed route, DRC, LVS, antennas | clean | not reached: DRT-0255 at the u_patch_ram0 pin edge | run 06 |
+| global route | no overflow | no overflow, 20.37% used, 1,049,415 um, no antenna violation | run 08 |
+| detailed route, DRC, LVS, antennas | clean | first pass done, 46,521 violations; stopped for time in the second pass | run 08 |
 | setup and hold at sign-off, static IR drop (3% per rail), power | as the limits | not run (no routed database) | |
-| timing ECO on the routed database | last violations fixed | `make eco` written, not run | |
+| timing ECO on the routed database | last violations fixed | `make eco` written (with a hold step for what repair leaves), not run | |
 
 ## Layout of the repository
 
