@@ -89,7 +89,8 @@ set ::strap_band [list [expr { $m5_offset - $m5_width / 2 }] \
 # 0) and its via access failed on the pins of u_patch_ram1 and u_weight_ram0
 # (DRT-0255), both with an M5 track crossing the pin. Each macro therefore
 # stands on a row where its pins' centres lie on M4 tracks, and at an x where
-# no M5 track crosses its pins, as on the five macros that routed.
+# no M5 track crosses its pins, as on six of the seven macros that did not
+# fail in run 07 (runs/run07_macro_pins.rst).
 set tech [ord::get_db_tech]
 proc track_pattern { layer axis } {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]

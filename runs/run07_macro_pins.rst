@@ -61,8 +61,11 @@ so no SRAM pin had a planar access point. The pins' centres lie at 12 nm
 across a 48 nm period from each macro's origin, the M4 tracks at 12 + 48k nm,
 and the north band stood at y = 111.510 um, 6 nm off the tracks. Every pin was
 then reached by a via from M5 alone. In runs 06 and 07 the four macros that
-failed had an M5 track crossing their pins; the five that routed in run 07 had
-none.
+failed had an M5 track crossing their pins. Of the seven macros that did not
+fail in run 07, six had none and u_sum_ram0 had one; run 06's u_patch_ram1 had
+one too and did not fail. The track crossing is therefore a correlation seen
+on these runs, not a proven cause; the missing planar access is the cause the
+router's report shows.
 
 Commit ab67c2c reads the M4 and M5 track patterns in flow/macros.tcl, steps
 each macro by rows until its pins' centres lie on M4 tracks, and by sites
