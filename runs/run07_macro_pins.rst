@@ -109,7 +109,10 @@ under the north band, and the check counted edge gaps smaller than the halo
 as strips. Commit 7c71101 steps the south band up instead (the halos of the
 two bands then overlap and no rows lie between) and mends the check. The
 floorplan of 7c71101 was checked for track alignment on run 08's first
-floorplan step (all nine macros aligned); it has not been placed or routed.
+floorplan step (all nine macros aligned). A dry run of .ci/run (make test) on
+a fresh clone of 7c71101 with an empty HOME placed it: WNS +48.2 ps, TNS 0 at
+SS with ideal clocks, and check-floorplan, its fault case, the flow checks and
+signoff --early passed. It has not been routed.
 
 Not done
 --------

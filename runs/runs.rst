@@ -109,6 +109,15 @@ where a row says after the tree.
      - 46,521 after the first pass, 34,992 at 30% of the second
      - 18,887.4 (137,983 cells) after the tree
      - run07_macro_pins.rst
+   * - CI 7c71101
+     - make test on a fresh clone: south band stepped up onto the tracks, placement
+     - +48.2
+     - 0
+     -
+     - not read
+     - not routed
+     -
+     - run07_macro_pins.rst
    * - mutants 03
      - signoff lock, design, bench, coverage, mutants on the frozen RTL
      -
