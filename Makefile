@@ -23,7 +23,8 @@ FLOW_CHECKS ?= $(REPORTS)/flow_checks.rpt
 FINAL_ODB ?= $(RESULTS)/6_final.odb
 
 .PHONY: synth cell-count floorplan place flow-checks flow-checks-fault check-floorplan \
-	check-floorplan-fault early ci clean-flow cts route finish eco signoff own-checks power-sources
+	check-floorplan-fault early ci clean-flow cts route finish eco signoff own-checks power-sources \
+	layout-png layout-png-final
 
 # SYNTHESIS
 synth:
@@ -132,6 +133,12 @@ ci:
 layout-png:
 	ODB=$(PLACED_ODB) TSV=$(WORK_HOME)/placement.tsv openroad -no_init -no_splash -exit scripts/dump_placement.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_png.py $(WORK_HOME)/placement.tsv $(WORK_HOME)/placement.png
+
+# The routed layout from the final GDS, with the platform's layer colours.
+FINAL_GDS ?= $(RESULTS)/6_final.gds
+layout-png-final:
+	$${PYTHON_EXE:-python3} scripts/gds_png.py $(FINAL_GDS) \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(WORK_HOME)/final.png
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT) \

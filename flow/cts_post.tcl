@@ -6,6 +6,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] tree_trim.tcl]
 source [file join [file dirname [info script]] sram_taps.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival once the tree is
