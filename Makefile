@@ -23,7 +23,7 @@ FLOW_CHECKS ?= $(REPORTS)/flow_checks.rpt
 FINAL_ODB ?= $(RESULTS)/6_final.odb
 
 .PHONY: synth cell-count floorplan place flow-checks flow-checks-fault check-floorplan \
-	check-floorplan-fault early ci clean-flow cts route finish eco signoff own-checks power-sources \
+	check-floorplan-fault early ci clean-flow cts route finish eco eco-run signoff own-checks power-sources \
 	layout-png layout-png-final
 
 # SYNTHESIS
@@ -57,22 +57,34 @@ finish: route
 ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 
 eco: finish
+	@if [ -f $(ECO_RESULTS)/6_final.odb ] && [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_final.odb ] \
+		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco.tcl ]; then \
+		echo "eco: $(ECO_RESULTS)/6_final.odb is newer than its inputs"; \
+	else \
+		$(MAKE) --no-print-directory eco-run; \
+	fi
+
+eco-run:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # SIGN-OFF
 # The whole flow to GDS, the project's own checks on the result, then every
 # check of the sign-off command in both modes. A failing own check does not
 # stop the sign-off run, and either failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
-SIGNOFF_FLAGS ?=
-signoff: finish
+# SIGNOFF_LAYOUT=eco judges the ECO's layout in place of the flow's own.
+SIGNOFF_FLAGS  ?=
+SIGNOFF_LAYOUT ?= base
+signoff: $(if $(filter eco,$(SIGNOFF_LAYOUT)),eco,finish)
 	status=0; \
-	bash scripts/own_checks.sh || status=1; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
+	FINAL_ODB=$(WORK_HOME)/results/asap7/$(DESIGN)/$(SIGNOFF_LAYOUT)/6_final.odb \
+		bash scripts/own_checks.sh || status=1; \
+	signoff run signoff/$(DESIGN).toml -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) \
+		--out build/signoff || status=1; \
 	exit $$status
 
 own-checks:

@@ -611,6 +611,14 @@ clocks and no lockup latch is needed. ``scan_in[i]`` and ``scan_out[i]`` are cha
 outputs are tied low. Scan insertion replaces the flops and stitches the
 chains by location after global placement.
 
+Once the clock tree is built, the inner flops of each chain are put in order of
+their leaf clock net, and the leaf groups keep the order of their mean position
+along the stitched chain. Each chain keeps its members, its first flop and its
+last flop. A shift link between two leaves can see the full skew between
+branches at FF, about 80 ps, and needs hold buffers, while a link within one
+leaf needs none. On run 09's placement the order by leaf cut the links between
+leaves from 14,024 to 2,729.
+
 Clock gates
 ^^^^^^^^^^^
 

@@ -2,10 +2,14 @@ include = "signoff/cromarty_mtc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout is the flow's own (base) or the timing ECO's (eco).
+[vars]
+layout = "base"
+
 [files]
 synth = "build/flow/results/asap7/cromarty_mtc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cromarty_mtc/base/6_final.odb"
-gds = "build/flow/results/asap7/cromarty_mtc/base/6_final.gds"
+odb = "build/flow/results/asap7/cromarty_mtc/$layout/6_final.odb"
+gds = "build/flow/results/asap7/cromarty_mtc/$layout/6_final.gds"
 
 # MODES
 # Functional mode is the flow's constraints with the test pins held low.
