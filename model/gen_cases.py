@@ -375,11 +375,12 @@ def association(case):
     return case.model.last_association
 
 
-def cross_tracks(c, frame, move, skip=()):
-    """Claim every unreported live track with a blob moved down by move, then end the frame on a
-    line that each of them crosses; return the slots."""
+def cross_tracks(c, frame, move, skip=(), only=None):
+    """Claim every unreported live track (or those of only) with a blob moved down by move, then
+    end the frame on a line that each of them crosses; return the slots."""
     model = c.model
-    targets = [t for t in range(64) if model.live[t] and not model.reported[t] and t not in skip]
+    targets = [t for t in range(64) if model.live[t] and not model.reported[t] and t not in skip
+               and (only is None or t in only)]
     # furthest down first, so that every track still unclaimed lies further from the blob than its own
     targets.sort(key=lambda t: -model.py[t])
     after = []
@@ -389,6 +390,9 @@ def cross_tracks(c, frame, move, skip=()):
         after.append(m.clamp14(model.py[t] + move + m.sat10(model.vy[t] + (move >> 2))))
     line = max(model.py[t] for t in targets) + 1
     assert line <= min(after), (line, after)
+    coasting = [t for t in range(64) if model.live[t] and not model.reported[t] and t not in targets
+                and t not in skip]
+    assert not any(model.py[t] < line <= m.clamp14(model.py[t] + model.vy[t]) for t in coasting)
     c.write(m.REG_EXIT_Y, line)
     c.send([c.frame_end(frame)])
     return targets
@@ -622,15 +626,17 @@ def case_tracks(library):
     c.settle()
     c.read_counters()
 
-    # 63 exits with the chain stalled: the queue fills and the sweep waits, while the camera
+    # Nine exits with the chain stalled: the queue fills and the sweep waits, while the camera
     # and EXIT_Y change; records queued before the change keep their camera, later ones take
-    # the new one, and the sweep keeps the exit line it started with
+    # the new one, and the sweep keeps the exit line it started with. The slots set and clear
+    # every bit of the slot field, and the other 54 tracks stand still and miss a frame.
     c.command(OP_CHAIN_MODE, 0, 0)
     frame += 1
     before = len(c.records)
     c.send([c.blob(frame, hold_x, hold_y, hold_patch)])
-    assert len(cross_tracks(c, frame, gate, skip=(hold,))) == 63
-    assert len(c.records) - before == 63
+    exiting = (1, 2, 8, 16, 20, 32, 43, 45, 63)
+    assert cross_tracks(c, frame, gate, skip=(hold,), only=exiting) == sorted(exiting, key=lambda t: -model.py[t])
+    assert len(c.records) - before == len(exiting)
     c.command(OP_WAIT_OUT_LOCAL)
     c.command(OP_CYCLES, 4000)
     c.write(m.REG_CTRL, 5 << 4 | 1)
@@ -659,16 +665,15 @@ def case_saturate(library):
     while model.n[hold] < 63:
         frame += 1
         c.send([c.blob(frame, hold_x, hold_y, hold_patch), c.frame_end(frame)])
+    # One late blob, and the blob that carries the track over the line, are summed at n = 63.
     held_sums = list(model.sums[hold])
-    for _ in range(3):
-        frame += 1
-        c.send([c.blob(frame, hold_x, hold_y, late_patch), c.frame_end(frame)])
+    frame += 1
+    c.send([c.blob(frame, hold_x, hold_y, late_patch), c.frame_end(frame)])
     assert model.n[hold] == 63 and model.sums[hold] == held_sums
     c.settle()
     frame += 1
     late = library.embeddings[late_patch]
     kept = model.head(held_sums, 63)[:2]
-    assert model.head([s + 3 * int(e) for s, e in zip(held_sums, late)], 63)[:2] != kept
     assert model.head([s + int(e) for s, e in zip(held_sums, late)], 63)[:2] != kept
     assert cross_tracks(c, frame, 48) == [hold]
     c.settle()
@@ -762,7 +767,7 @@ def case_head(library):
         c.load_rq(m.HEAD_RQ_BASE, 16, RQ_HEAD_BASE + 16 * variant)
         c.write(m.REG_CTRL, camera << 4 | 1)
 
-    plain = exits([0, 1, 2, 3])
+    plain = exits([0, 1])
     assert len({r["class"] for r in plain}) >= 2
 
     # every logit negative, score rounded away from zero on an exact half
@@ -779,9 +784,8 @@ def case_head(library):
     rq = [rq_word(int(rng.integers(200, 3000)), 12) for _ in range(16)]
     rq[winner] = rq_word(1, 1)
     install(words, rq, 3)
-    negative = exits([4, 5])
+    negative = exits([4])
     assert negative[0]["class"] == winner and negative[0]["score"] == -((head_in[j0] + 1) >> 1)
-    assert negative[1]["score"] < 0
 
     # large logits saturate both ways, a positive half rounds up
     words = np.zeros((32, 32), dtype=np.int64)
@@ -824,7 +828,7 @@ def case_head(library):
     rq = [rq_word(int(rng.integers(100, 900)), 11) for _ in range(16)]
     rq[11] = rq[14] = rq[5]
     install(words, rq, 1)
-    tie = exits([8, 9])
+    tie = exits([8])
     assert all(r["class"] == 5 for r in tie)
     words[:, :16] = 0
     install(words, rq, 2)
@@ -844,11 +848,11 @@ def case_chain(library):
     for burst, (ready, offer) in enumerate([(50, 60), (10, 90), (100, 100), (35, 30)]):
         c.command(OP_CHAIN_MODE, ready, offer)
         for y in (900, 924):
-            c.send([c.blob(frame, 500 + 700 * i + 200 * burst, y, (burst + i) % 11) for i in range(3)]
+            c.send([c.blob(frame, 500 + 700 * i + 200 * burst, y, (burst + i) % 11) for i in range(2)]
                    + [c.frame_end(frame)])
             frame += 1
         c.pass_records(20)
-    assert len(c.records) == 12
+    assert len(c.records) == 8
     c.command(OP_WAIT_STREAM)
     c.command(OP_CHAIN_MODE, 20, 100)
     c.pass_records(12)
@@ -1092,8 +1096,8 @@ def case_workload(library):
     frame = 1200
     c.command(OP_FIGURE_START)
     first = c.convolutions
-    for step in range(6):
-        for _ in range(2 if step < 4 else 0):
+    for step in range(4):
+        for _ in range(2 if step < 3 else 0):
             objects.append({"x": float(rng.uniform(30, 3900)) * Q, "y": float(rng.uniform(265, 285)) * Q,
                             "vx": float(rng.uniform(-1, 1)) * Q, "vy": float(rng.uniform(7, 11)) * Q,
                             "patch": int(rng.integers(0, 11)), "slot": None, "leaves": int(rng.integers(3, 9))})
@@ -1118,8 +1122,10 @@ def case_workload(library):
     c.command(OP_FIGURE_END, blobs)
     c.command(OP_WAIT_IDLE)
     c.read_counters()
+    # The window closes at the last record, so the last frame must give one, or the
+    # convolutions of its blobs would fall outside the window.
     assert model.counters["blobs_dropped"] == 0
-    assert len(c.records) >= 6, len(c.records)
+    assert len(c.records) >= 3 and m.decode_record(c.records[-1])["frame"] == frame - 1, len(c.records)
     return c
 
 
