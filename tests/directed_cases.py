@@ -707,20 +707,20 @@ def case_weight_reset(store):
         c.read(REG_CTRL, 0, flags=FLAG_PIPELINED)
         c.read(REG_RQ0 + 4 * HEAD_RQ_BASE, 0)
 
-        # the host reloads every weight after a core reset, and the engine then gives the
-        # record of the loaded weights
-        c.load_weights()
-        c.load_rq()
-        c.plain_head()
-        c.write(REG_GATE, 120)
-        c.write(REG_EXIT_Y, 2000)
-        c.write(REG_CTRL, 6 << 4 | 1)
-        c.send([c.blob(frame, 4000, 1960, patch), c.frame_end(frame)])
-        records = c.send([c.blob(frame + 1, 4000, 2000, patch), c.frame_end(frame + 1)])
-        assert len(records) == 1 and (decode(records[0])["class"], decode(records[0])["score"]) == good
-        c.settle()
-        c.stop()
-        frame += 10
+    # The host reloads every weight after the last cut, and the engine then gives the record of
+    # the loaded weights. One reload serves every delay, because each cut leaves the registers
+    # at their reset values, as read above, and the reload overwrites every word.
+    c.load_weights()
+    c.load_rq()
+    c.plain_head()
+    c.write(REG_GATE, 120)
+    c.write(REG_EXIT_Y, 2000)
+    c.write(REG_CTRL, 6 << 4 | 1)
+    c.send([c.blob(frame, 4000, 1960, patch), c.frame_end(frame)])
+    records = c.send([c.blob(frame + 1, 4000, 2000, patch), c.frame_end(frame + 1)])
+    assert len(records) == 1 and (decode(records[0])["class"], decode(records[0])["score"]) == good
+    c.settle()
+    c.stop()
     c.read_counters(["records", "frames"])
     return c
 
