@@ -54,7 +54,7 @@ covers the finding. A finding whose cover has not yet run says so.
        to 2.8 times too large.
      - high
      - Once n reaches 63 no further embedding is added and n holds.
-     - bench run ``test=saturate`` (a track held for 69 frames, with a later
+     - bench run ``test=saturate`` (a track held for 65 frames, with a later
        patch that would change the record if it were added)
    * - R5
      - The AHB request rises at 0 ns and core_rst_n is low from 0.5 to 1.5 ns.

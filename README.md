@@ -23,7 +23,7 @@ items are in `signoff/pending` and `runs/run07_macro_pins.rst`.
 | target | limit | result | run |
 |---|---|---|---|
 | core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +45.9 ps (TNS 0) | run 08 |
-| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,114 | bench `test=workload`, signoff bench |
+| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 (15 blobs) | bench `test=workload`, signoff bench on a3f5c73 |
 | starting utilization | 53% | 52.98% | run 06 |
 | core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 06 |
 | cells, synthesized | about 50,000 planned | 124,114 (the specification corrects the plan) | run 06 |
@@ -35,9 +35,9 @@ items are in `signoff/pending` and `runs/run07_macro_pins.rst`.
 | scan chains | 16, no clock mixing, shift intact | 16 stitched, chain 15 fab_clk, `make scan-sim` passes | run 06 |
 | no unknown control output after reset (four-state) | none | `make xcheck` passes | |
 | reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes on run 06's netlist | run 06 |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | passed, 4 survivors listed in the record | mutants 03 |
-| coverage, lines and branches | 90% | passed | mutants 03 |
-| bench time, all runs | 40 s aimed at | 491 s of CPU (not met) | mutants 03 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, 4 survivors listed in the record | bench short, signoff on a3f5c73 |
+| coverage, lines and branches | 90% | passed | bench short, signoff on a3f5c73 |
+| bench time, all runs | 40 s aimed at | 350 s of CPU, 7.6 ms simulated (not met; 495 s before) | bench short, signoff on a3f5c73 |
 | global route | no overflow | no overflow, 20.37% used, 1,049,415 um, no antenna violation | run 08 |
 | detailed route, DRC, LVS, antennas | clean | first pass done, 46,521 violations; stopped for time in the second pass | run 08 |
 | setup and hold at sign-off, static IR drop (3% per rail), power | as the limits | not run (no routed database) | |
