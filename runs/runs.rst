@@ -127,3 +127,21 @@ where a row says after the tree.
      -
      -
      - mutants03.rst
+   * - 09
+     - scan chains ordered by leaf clock net after the tree; detailed route stopped in its second iteration for time
+     - +37.7 placed, +4.3 after the tree
+     - 0 placed, 0 after the tree
+     - +3.1 after the tree (4,243 hold buffers)
+     - none (21.51% used)
+     - 52,050 after the first iteration
+     - 18,198.9 (128,525 cells) after the tree
+     - run09_scan_order.rst
+   * - bench short
+     - signoff lock, design, bench, coverage, mutants on a3f5c73, with shorter bench cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_short.rst
