@@ -131,16 +131,16 @@ The first detailed routing ran with the stock 64 iterations. Pin access took
    Short             0      2   4304    186   1314     35   1118     36    250
    eolKeepOut        0      0  13149      0   2024      0   2145      0    436
 
-At that pace the iterations that follow would not have ended inside the
-session, and the process cannot save its state, so it was stopped at the start
-of the second iteration.
+At that pace the iterations that follow would not have ended in the time
+set for the run, and the router cannot save its state, so it was stopped at
+the start of the second iteration.
 
 The stage was started again from 5_1_grt.odb with
 ``DETAILED_ROUTE_END_ITERATION=1`` on the command line, to reach a routed
 database with its violations left in. The first iteration repeated exactly
 (52,050 violations, peak 42.4 GB, 84 minutes). The router then began a second
 iteration, since ``-droute_end_iter 1`` ends after iteration 1 and not after
-the first one, and that iteration did not end inside the session either. There
+the first one, and that iteration did not end in the time set either. There
 is still no routed database, no GDS and no sign-off run.
 
 Not run or not checked
@@ -155,7 +155,7 @@ Not run or not checked
 Next
 ----
 
-* Detailed routing takes more than one session at 8 threads, and more threads
+* The first iteration alone takes 84 minutes at 8 threads, and more threads
   do not fit in memory, so the first iterations must leave far fewer
   violations. The violations lie mostly on M2 (eolKeepOut, shorts, end of
   line), where the cell pins are reached, while global routing leaves M5 to M7
