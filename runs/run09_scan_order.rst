@@ -116,6 +116,16 @@ order by leaf makes some shift links longer), no antenna violation.
    M6        949581   128359     13.52%
    M7        959732    14422      1.50%
 
+.. figure:: grt_run09.png
+
+   Placement after global routing (make layout-png on 5_1_grt.odb): macros
+   grey, track_assoc red, conv_engine blue, csr teal, track_update orange,
+   exit_classify yellow, patch_ingress green, result_chain purple.
+
+The standard cells sit at the placement density of 0.62 in a few large blocks,
+track_assoc densest, while the channels between the north SRAMs stay nearly
+empty.
+
 Detailed route
 --------------
 
@@ -159,7 +169,8 @@ Next
   do not fit in memory, so the first iterations must leave far fewer
   violations. The violations lie mostly on M2 (eolKeepOut, shorts, end of
   line), where the cell pins are reached, while global routing leaves M5 to M7
-  nearly empty. Cell padding in detailed placement and a larger layer
-  adjustment on M2 and M3 are to be tried, judged on the first iteration.
+  nearly empty. A lower placement density, cell padding in detailed placement
+  and a larger layer adjustment on M2 and M3 are to be tried, judged on the
+  first iteration.
 * The clock gates' tree and the register tree are to be balanced without the
   trunk padding, and the tree kept off u_meta_ram.

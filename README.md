@@ -8,7 +8,7 @@ sums each track's embeddings and classifies the track when it leaves the belt.
 Its 64-bit records join a chain that runs through six abutted instances. The
 core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
-![Placement after global routing, run 06 (before the macro moves of runs 07 and 08): macros grey, track_assoc red, conv_engine blue, csr teal, track_update orange, exit_classify yellow, patch_ingress green, result_chain purple](runs/grt_run06.png)
+![Placement after global routing, run 09: macros grey, track_assoc red, conv_engine blue, csr teal, track_update orange, exit_classify yellow, patch_ingress green, result_chain purple](runs/grt_run09.png)
 
 The block is **not signed off**. The RTL is frozen (doc/spec.rst, Floorplan).
 Run 09 orders each scan chain by leaf clock net once the tree is built, which
