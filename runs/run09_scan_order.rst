@@ -150,7 +150,16 @@ The stage was started again from 5_1_grt.odb with
 database with its violations left in. The first iteration repeated exactly
 (52,050 violations, peak 42.4 GB, 84 minutes). The router then began a second
 iteration, since ``-droute_end_iter 1`` ends after iteration 1 and not after
-the first one, and that iteration did not end in the time set either. There
+the first one, and that iteration did not end in the time set either. It
+had reached 30% in 32 minutes, with 39,926 violations and 42.9 GB::
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 20% with 52050 violations.
+       elapsed time = 00:27:03, memory = 42260.14 (MB).
+       Completing 30% with 39926 violations.
+       elapsed time = 00:32:06, memory = 42876.30 (MB).
+
+ There
 is still no routed database, no GDS and no sign-off run.
 
 Not run or not checked
