@@ -159,8 +159,7 @@ had reached 30% in 32 minutes, with 39,926 violations and 42.9 GB::
        Completing 30% with 39926 violations.
        elapsed time = 00:32:06, memory = 42876.30 (MB).
 
- There
-is still no routed database, no GDS and no sign-off run.
+There is still no routed database, no GDS and no sign-off run.
 
 Not run or not checked
 ----------------------
