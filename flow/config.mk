@@ -57,7 +57,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.62
+# The standard cells take about 45% of the area left beside the SRAMs and
+# their halos. At a density of 0.62 they sat in a few dense blocks with empty
+# channels between them, and the first detailed routing iteration left 52,050
+# violations, most of them on M2 where the pins are reached (run 09). A target
+# nearer the real share spreads them.
+export PLACE_DENSITY          = 0.52
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/chain_ends.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
@@ -86,4 +91,17 @@ export SKIP_INCREMENTAL_REPAIR      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_pre.tcl
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/drt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# DETAILED ROUTING ITERATIONS
+# Pin access takes 10 minutes and the first iteration of detailed routing 84
+# minutes at 8 threads (run 09), and the router cannot save its state between
+# iterations. To bring a whole sign-off run within one working session, the
+# flow stops after the first iteration (iteration 0) and keeps the violations
+# that are left, which the sign-off checks drc and lvs then report. Each
+# antenna repair after detailed routing would route again, so that repair is
+# skipped as well: antenna repair runs after global routing (0 violations left
+# in run 09), and the sign-off check antenna judges the routed layout. Give
+# DETAILED_ROUTE_END_ITERATION= (empty) and SKIP_ANTENNA_REPAIR_POST_DRT=0 on
+# the command line to route to the end.
+export DETAILED_ROUTE_END_ITERATION = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
