@@ -92,7 +92,13 @@ dict for {name net} $changed {
   }
 }
 utl::info FLW 980 "ECO rerouting [dict size $changed] nets."
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# The ECO routes no more iterations than the flow's own detailed routing, so
+# that it stays within the time of a sign-off run on a layout routed that way.
+set route_args {}
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
