@@ -21,7 +21,7 @@ if ! grep -q '^CHECK $(1) ' $(2); then echo "CHECK $(1) FAIL no verdict (exit $$
 exit $$status
 endef
 
-.PHONY: clock-tree clock-tree-fault vt-share vt-share-fault
+.PHONY: clock-tree clock-tree-fault clock-tree-spef-fault vt-share vt-share-fault
 
 clock-tree:
 	@$(call run_clock_check,clock_tree,$(CLOCK_CHECK_REPORTS)/clock_tree.log,$(CLOCK_CHECK_ENV) \
@@ -55,6 +55,18 @@ clock-tree-fault:
 	! $(CLOCK_CHECK_AGAIN) clock-tree CLOCK_DB=$(CLOCK_CHECK_FAULTS)/missing.odb CLOCK_CHECK_REPORTS=$(CLOCK_CHECK_FAULTS)
 	grep -q '^CHECK clock_tree FAIL cannot read the database' $(CLOCK_CHECK_FAULTS)/clock_tree.log
 	@echo "clock_tree failed on the detoured sink and on a missing database, as it must"
+
+# A copy of the routed SPEF leaves out one clock leaf net. The check must fail
+# on that net's driver.
+clock-tree-spef-fault:
+	mkdir -p $(CLOCK_CHECK_FAULTS)
+	cd $(CLOCK_CHECK_FAULTS) && rm -f dropped.spef dropped_net.txt clock_tree.log
+	$(PYTHON) tests/cases/clock/drop_spef_net.py $(CLOCK_SPEF) $(CLOCK_CHECK_FAULTS)/dropped.spef \
+		--name-file $(CLOCK_CHECK_FAULTS)/dropped_net.txt
+	! $(CLOCK_CHECK_AGAIN) clock-tree CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) \
+		CLOCK_SPEF=$(CLOCK_CHECK_FAULTS)/dropped.spef CLOCK_CHECK_REPORTS=$(CLOCK_CHECK_FAULTS)
+	grep -q '^CHECK clock_tree FAIL 1 clock net drivers not in the SPEF' $(CLOCK_CHECK_FAULTS)/clock_tree.log
+	@echo "clock_tree failed on the SPEF without $$(cat $(CLOCK_CHECK_FAULTS)/dropped_net.txt), as it must"
 
 # A copy of VT_DB has LVT cells swapped to their SLVT twins up to 40%.
 vt-share-fault:

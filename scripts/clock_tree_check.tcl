@@ -80,9 +80,18 @@ if { [catch {
       if { $pin eq "NULL" || $pin eq "" } {
         fail_now "unparsed annotation report line: $line"
       }
-      if { [sta::is_clock $pin] } {
-        lappend clock_drivers [string trim $line]
+      # The tree builder's dummy loads (clkload*) drive no other pin,
+      # which extraction leaves out of the SPEF, so a driver counts only
+      # where its net reaches another pin.
+      if { ![sta::is_clock $pin] } {
+        continue
       }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [expr { $iterm eq "NULL" ? "NULL" : [$iterm getNet] }]
+      if { $net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+        continue
+      }
+      lappend clock_drivers [string trim $line]
     }
     if { [llength $clock_drivers] > 0 } {
       lappend problems "[llength $clock_drivers] clock net drivers not in the SPEF ([lrange $clock_drivers 0 2])"

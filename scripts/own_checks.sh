@@ -30,6 +30,7 @@ check clock_tree_fault clock-tree-fault
 
 # FINISHED LAYOUT
 check clock_tree clock-tree CLOCK_DB=$final
+check clock_tree_spef_fault clock-tree-spef-fault CLOCK_DB=$final
 check vt_share vt-share VT_DB=$final
 check scan_sim scan-sim PLACED_ODB=$final
 
