@@ -145,3 +145,12 @@ where a row says after the tree.
      -
      -
      - bench_short.rst
+   * - 10
+     - whole sign-off run from a clean checkout; routing stopped after iteration 0
+     - +23.1 placed, +1.9 after the tree, -220.8 at sign-off
+     - 0 placed, -10,340 at sign-off
+     - +4.6 after the tree (2,579 hold buffers), -128.1 at sign-off
+     - none (second round)
+     - 37,671 after iteration 0; signoff drc 621 on 120 of 600 windows
+     - 18,249.2 (129,044 cells) final
+     - run10_first_signoff.rst

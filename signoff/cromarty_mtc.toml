@@ -49,6 +49,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after floorplan and stitched into chains after global placement"
 
+# UNREAD INPUTS
+# An AHB-Lite slave treats SEQ like NONSEQ and BUSY like IDLE, so only
+# HTRANS[1] decides a transfer.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, which this slave treats alike; HTRANS[1] decides each transfer"
+
 # CROSSINGS
 # The AHB crossing registers are named after the ports between ahb_slave and csr,
 # which hierarchical synthesis gives to the flops (u_csr/cross_ack) and flat

@@ -8,41 +8,44 @@ sums each track's embeddings and classifies the track when it leaves the belt.
 Its 64-bit records join a chain that runs through six abutted instances. The
 core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
-![Placement after global routing, run 09: macros grey, track_assoc red, conv_engine blue, csr teal, track_update orange, exit_classify yellow, patch_ingress green, result_chain purple](runs/grt_run09.png)
+![Routed layout of run 10, M2 to M7 from the final GDS](runs/final_run10.png)
 
 The block is **not signed off**. The RTL is frozen (doc/spec.rst, Floorplan).
-Run 09 orders each scan chain by leaf clock net once the tree is built, which
-cut the hold buffers after the tree from 13,754 (run 08) to 4,243 and met hold
-at FF in the flow's estimate. Its detailed routing left 52,050 violations,
-mostly on M2, after a first iteration of 84 minutes at 8 threads, and was
-stopped in the second for time, so there is still no GDS and the layout checks
-of `signoff` have not run. The open items are in `signoff/pending` and
-`runs/run09_scan_order.rst`.
+Run 10 is the first whole `make signoff` from a clean checkout to GDS and
+through every check in both modes (2 hours 49 minutes at 8 threads). Detailed
+routing stops after its first iteration so that the run fits in one session,
+so routing, drc and lvs are open with the router's violations. Setup, hold,
+clock slew and most DRC markers gather around the 96 clock gates of u_csr's
+requant registers. The open items and their figures are in `signoff/pending`
+and `runs/run10_first_signoff.rst`.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +37.7 ps (TNS 0) | run 09 |
-| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 (15 blobs) | bench `test=workload`, signoff bench on a3f5c73 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass on the layout (11 of them failed only on a stale pending row), 8 open | run 10, `make signoff` on b71b003 |
+| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +23.1 ps (TNS 0) | run 10 |
+| setup at sign-off, SS, func | no violation | -220.8 ps, 111 of 37,967 endpoints, TNS -10.34 ns | run 10 |
+| hold at sign-off, FF | no violation | -128.1 ps, 602 endpoints | run 10 |
+| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 (15 blobs) | run 10, signoff bench |
 | starting utilization | 53% | 52.98% | run 06 |
 | core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 06 |
-| cells, synthesized | about 50,000 planned | 124,114 (the specification corrects the plan) | run 06 |
-| SLVT share of cells | at most 28% | 18.4% at synthesis, 15.8% of 128,525 cells after the clock tree | run 09, own script on 4_cts.odb |
-| clock insertion delay at SS, core_clk | at most 350 ps | 478.0 ps (not met; 469.9 ps in run 07) | run 09 after the tree, own script on 4_cts.odb |
-| clock skew, core_clk, registers | at most 80 ps | 143.6 ps, flops alone 128.4 ps (not met; 126.5 ps in run 07) | run 09 after the tree, own script on 4_cts.odb |
-| fab_clk insertion, skew | 350 ps, 80 ps | 81.6 ps, 2.9 ps | run 09 after the tree, own script on 4_cts.odb |
-| hold at FF after the tree (flow estimate) | no violation | +3.1 ps with 4,243 hold buffers (13,754 and -35.5 ps in run 08) | run 09 |
-| scan chains | 16, no clock mixing, shift intact | 16 stitched, chain 15 fab_clk, ordered by leaf clock net after the tree, `make scan-sim` passes | run 09 after the tree |
-| no unknown control output after reset (four-state) | none | `make xcheck` passes | |
-| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes on run 06's netlist | run 06 |
+| cells, synthesized | about 50,000 planned | 124,114 (the specification corrects the plan) | run 10 |
+| SLVT share of cells | at most 28% | 15.8% of 129,044 cells, final | run 10, own script |
+| clock insertion delay at SS, core_clk | at most 350 ps | 479.7 ps after the tree, 571.7 ps routed (not met) | run 10, own script |
+| clock skew, core_clk, registers | at most 80 ps | 126.7 ps after the tree, 257.4 ps routed (not met) | run 10, own script |
+| fab_clk insertion, skew | 350 ps, 80 ps | 96.6 ps, 7.0 ps routed | run 10, own script |
+| scan chains | 16, no clock mixing, shift intact | 16 chains ordered by leaf clock net, `make scan-sim` passes on the final layout | run 10 |
+| no unknown control output after reset (four-state) | none | `make xcheck` passes | run 10 |
+| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 10 |
+| gate-level simulation | every bench run passes | passes on the synthesized and final netlists | run 10, signoff gatesim |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, 4 survivors listed in the record | bench short, signoff on a3f5c73 |
-| coverage, lines and branches | 90% | passed | bench short, signoff on a3f5c73 |
-| bench time, all runs | 40 s aimed at | 350 s of CPU, 7.6 ms simulated (not met; 495 s before) | bench short, signoff on a3f5c73 |
-| global route | no overflow | no overflow, 21.51% used, 1,101,646 um, no antenna violation | run 09 |
-| detailed route, DRC, LVS, antennas | clean | 52,050 violations after the first iteration (84 minutes, 42.4 GB); stopped for time in the second | run 09 |
-| setup and hold at sign-off, static IR drop (3% per rail), power | as the limits | not run (no routed database) | |
-| timing ECO on the routed database | last violations fixed | `make eco` written (with a hold step for what repair leaves), not run | |
+| coverage, lines and branches | 90% | passed | run 10 |
+| bench time, all runs | 40 s aimed at | 156 s (not met) | run 10, signoff bench |
+| global route | no overflow | no overflow after a second round, 1,211,702 um, no antenna violation | run 10 |
+| detailed route, DRC, LVS | clean | 37,671 router violations after iteration 0; 621 DRC markers on 120 of 600 windows; 1,756 shorts | run 10 |
+| antenna, static IR drop, power | as the limits | pass; power 73.1 mW | run 10 |
+| timing ECO on the routed database | last violations fixed | `make eco` written, not run | |
 
 ## Layout of the repository
 
@@ -71,7 +74,7 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, Python 3 and KLayout. The 
 |---|---|
 | `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and the four-state check beside synthesis through placement, then the flow checks, `signoff run --early`, the floorplan, feed-point, SLVT and reset-alignment checks and the scan shift simulation, each with its fault case |
 | `make eco` | the timing ECO on the routed database (`flow/eco.tcl`), as the `eco` variant with its own final report and GDS; not yet run |
-| `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`) and `signoff run` with every check in both modes; `SIGNOFF_LAYOUT=eco` judges the ECO's layout, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; not yet run to its end |
+| `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`) and `signoff run` with every check in both modes; `SIGNOFF_LAYOUT=eco` judges the ECO's layout, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; run 10 ran it to its end |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make layout-png`, `make layout-png-final` | the layout picture of the placed database, and of the final GDS |
