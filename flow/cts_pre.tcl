@@ -24,6 +24,8 @@ if {[llength $::sram_clock_pins] != 9} {
 }
 utl::info FLW 970 "Took [llength $::sram_clock_pins] SRAM clock pins off the clock net."
 
+source [file join [file dirname [info script]] gate_split.tcl]
+
 # CLOCK GATES
 # The gates are SLVT. A gate of a compact group (up to 80 registers within
 # 80 um) is an ICGx5, which drives the root of its small tree hard, and the
