@@ -170,6 +170,49 @@ Tighter gate clusters remove the padding but leave the gates' subtrees
 unbalanced, from 319 to 437 ps. None of the options meets both limits, so the
 flow was not changed.
 
+Clock gate split
+----------------
+
+Each of u_csr's 96 requant words has its own gate, and its 21 registers sit
+beside their bits' consumers, spread over about 55 by 40 um. The gates
+themselves stood in one 15 by 9 um patch, so 96 subtrees, each with the
+double-spacing rule on its root net, crossed the whole csr area from there.
+Two flow changes followed (1586907):
+
+* flow/gate_split.tcl clones every gate whose registers span more than 60 um,
+  one copy for each cluster of its registers, placed among them. On run 10's
+  placement it split 150 gates into 160 more copies.
+* Nets behind a gate lose the tree's double-spacing rule, while the trunks
+  from the ports keep it (996 nets).
+
+Both were tried from run 10's placement, through the tree stage and global
+routing. In the trial the rule was cleared by net name (999 nets) on the
+database after the tree stage, where the flow now clears it inside that stage.
+
+.. list-table:: Tree stage and global route on run 10's placement
+   :header-rows: 1
+
+   * -
+     - run 10
+     - gates split
+     - gates split, rule off behind gates
+   * - core_clk after the tree, own script
+     - 353.0 to 479.7 ps, skew 126.7 ps
+     - 325.0 to 420.3 ps, skew 95.3 ps (flops alone 66.8)
+     - as split
+   * - hold buffers, setup and hold after repair
+     - 2,579, +1.9 ps, +4.6 ps
+     - 3,551, +19.6 ps, +4.4 ps
+     - as split
+   * - global route
+     - overflow left after 30 extra rounds, cleared in a second round
+     - the same
+     - no overflow after 4 extra rounds, 74 s
+   * - wire length after global route
+     - 1,211,702 um
+     - 1,193,434 um
+     - 1,157,385 um
+
 Not run or not checked
 ----------------------
 
