@@ -58,7 +58,8 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 
 eco: finish
 	@if [ -f $(ECO_RESULTS)/6_final.odb ] && [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_final.odb ] \
-		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco.tcl ]; then \
+		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco.tcl ] \
+		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco_route.tcl ]; then \
 		echo "eco: $(ECO_RESULTS)/6_final.odb is newer than its inputs"; \
 	else \
 		$(MAKE) --no-print-directory eco-run; \
@@ -69,6 +70,7 @@ eco-run:
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # SIGN-OFF

@@ -9,9 +9,8 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_in.spef
-foreach corner [sta::corner_names] {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
-}
+# The kit has one set of RC rules, so one SPEF serves every corner.
+read_spef $::env(RESULTS_DIR)/5_eco_in.spef
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -92,18 +91,8 @@ dict for {name net} $changed {
   }
 }
 utl::info FLW 980 "ECO rerouting [dict size $changed] nets."
-# The ECO routes no more iterations than the flow's own detailed routing, so
-# that it stays within the time of a sign-off run on a layout routed that way.
-set route_args {}
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
 
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The router runs in a session of its own (flow/eco_route.tcl). Beside the
+# timer, the parasitics and the resizer, it went past the machine's 47 GB.
+orfs_write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_repaired.sdc

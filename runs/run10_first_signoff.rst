@@ -213,10 +213,67 @@ database after the tree stage, where the flow now clears it inside that stage.
      - 1,193,434 um
      - 1,157,385 um
 
+The trial layout was then routed to the end of iteration 0 and finished to
+GDS, with the same flow settings, and the own clock check and
+``signoff run --only slack,clocks,electrical`` ran on it. The clocks check
+was stopped unfinished, to give its memory to the ECO trial below.
+
+.. list-table:: Routed trial against run 10
+   :header-rows: 1
+
+   * -
+     - run 10
+     - trial (gates split, rule off behind gates)
+   * - routing iteration 0
+     - 37 minutes, 37,671 violations, peak 43.9 GB
+     - 17 minutes, 33,624 violations, peak 39.2 GB
+   * - core_clk on the routed layout, own script
+     - 314.3 to 571.7 ps, skew 257.4 ps
+     - 294.5 to 407.0 ps, skew 112.6 ps (flops alone 92.8)
+   * - setup at SS, func
+     - -220.8 ps, 111 endpoints, TNS -10.34 ns
+     - -27.2 ps, 10 endpoints, TNS -0.17 ns
+   * - hold at FF
+     - -128.1 ps, 602 endpoints
+     - -25.7 ps, 51 endpoints (worst at SS -38.6 ps, from scan_in[14])
+   * - pins over the 320 ps slew limit at SS
+     - 608 (worst 716.6 ps)
+     - 425 (worst 585.6 ps)
+   * - SLVT share, own script
+     - 15.8% of 129,044 cells
+     - 16.3% of 128,828 cells
+
+ECO trial
+---------
+
+``make eco-run`` then ran on the trial layout, the first run of the ECO stage
+on a routed database. Its repair, with parasitics extracted in the stage,
+read setup -27.2 ps at SS (the same as signoff's), TNS -0.17 ns, and hold
+-43.3 ps against the 10 ps margin at 462 endpoints. Setup repair took WNS to
++2.8 ps with 16 resized cells and 8 pin swaps, and hold repair reached the
+margin with 15 buffers. The stage's own hold step had nothing left. 1,059
+nets were marked for rerouting.
+
+* The first attempt ran the router in the same session as the repair, and the
+  kernel stopped it for memory at 49 GB, in its first iteration. The router
+  now runs in a session of its own (flow/eco_route.tcl), from the repaired
+  database that flow/eco.tcl writes.
+* The second attempt passed pin access and reached 20% of iteration 0. It
+  then stopped with DRT-1231 at u_conv_engine/g_lane[24].u_lane/shadow_out[20]
+  SI, a pin that the ECO did not touch, with no changed cell within 3 um.
+  The layout around it still holds iteration 0's violations.
+
+So the ECO stage has no routed result yet. Its next attempt needs a layout
+routed to the end, or the wires of the nets at each such pin removed and the
+router run again.
+
 Not run or not checked
 ----------------------
 
-* Detailed routing past iteration 0, and the ECO stage (``make eco``), which
-  now keeps the same iteration limit.
+* Detailed routing past iteration 0, and a routed result of the ECO stage.
+* A whole sign-off run of the flow with the clock gate split, and the
+  signoff checks other than slack and electrical on the trial layout.
+* The 8 scan_in ports that meet a chain's first flop with no buffer, and the
+  hold misses from scan_in[14], were found and not fixed.
 * The full sign-off run gave the own check on the routed layout before the
   dummy-load fix. The fix and its fault case ran by hand on run 10's layout.
