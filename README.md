@@ -19,6 +19,12 @@ clock slew and most DRC markers gather around the 96 clock gates of u_csr's
 requant registers. The open items and their figures are in `signoff/pending`
 and `runs/run10_first_signoff.rst`.
 
+Since run 10 the flow clones a clock gate whose registers are spread over more
+than 60 um, and takes the tree's double-spacing rule off the nets behind the
+gates. On run 10's placement this cut the routed clock skew from 257.4 to
+112.6 ps and setup from -220.8 to -27.2 ps, and the first routing iteration
+from 37 to 17 minutes. No whole sign-off run has used these changes yet.
+
 ## Targets and results
 
 | target | limit | result | run |
@@ -45,7 +51,7 @@ and `runs/run10_first_signoff.rst`.
 | global route | no overflow | no overflow after a second round, 1,211,702 um, no antenna violation | run 10 |
 | detailed route, DRC, LVS | clean | 37,671 router violations after iteration 0; 621 DRC markers on 120 of 600 windows; 1,756 shorts | run 10 |
 | antenna, static IR drop, power | as the limits | pass; power 73.1 mW | run 10 |
-| timing ECO on the routed database | last violations fixed | `make eco` written, not run | |
+| timing ECO on the routed database | last violations fixed | repair ran on the trial layout (setup -27.2 to +2.8 ps, hold to the 10 ps margin with 15 buffers); its routing stopped with DRT-1231 on an untouched pin | run 10 record, ECO trial |
 
 ## Layout of the repository
 
@@ -73,7 +79,7 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, Python 3 and KLayout. The 
 | command | what it does |
 |---|---|
 | `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and the four-state check beside synthesis through placement, then the flow checks, `signoff run --early`, the floorplan, feed-point, SLVT and reset-alignment checks and the scan shift simulation, each with its fault case |
-| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`), as the `eco` variant with its own final report and GDS; not yet run |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`), as the `eco` variant with its own final report and GDS; its routing has not yet finished |
 | `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`) and `signoff run` with every check in both modes; `SIGNOFF_LAYOUT=eco` judges the ECO's layout, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; run 10 ran it to its end |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
