@@ -154,3 +154,12 @@ where a row says after the tree.
      - 37,671 after iteration 0; signoff drc 621 on 120 of 600 windows
      - 18,249.2 (129,044 cells) final
      - run10_first_signoff.rst
+   * - 10 trial
+     - run 10's placement with clock gates split and the rule off behind gates, routed to iteration 0; ECO repair
+     - -27.2 at sign-off (slack check alone), +2.8 after ECO repair
+     - -172 at sign-off
+     - -25.7 at FF, sign-off (slack check alone)
+     - none (4 extra rounds)
+     - 33,624 after iteration 0
+     - 18,335.9 (128,828 cells) final
+     - run10_first_signoff.rst
