@@ -91,3 +91,9 @@ macro_mw.fakeram7_64x28 = 1.5
 [[goal]]
 figure = "bench_patch_cycles"
 max = 20703
+
+# Outline fixed at RTL freeze: 53% starting utilization of the frozen netlist's
+# cells and macros, core aspect 1.5, die 294.732 x 197.910 um.
+[[goal]]
+figure = "die_area_um2"
+max = 58331
