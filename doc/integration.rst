@@ -1,49 +1,369 @@
-Integration notes
-=================
+Cromarty-MTC integration notes
+==============================
 
-These notes are for the chip team that places six ``cromarty_mtc`` instances in
-a row across the belt. The ports and registers are in doc/interface.rst and the
-function in doc/spec.rst.
+``cromarty_mtc`` is a hard macro of 294.732 by 197.910 um (the frozen outline
+of run 06) that classifies the tracked objects of one camera. The chip places
+six instances in one row across the belt, abutted east to west, and their
+result chains join at the shared edges into one chain with no routing. The
+block uses M1 to M7. M8 and M9 over it belong to the chip grid.
 
-Abutment
---------
+The ports and registers are specified in the interface specification (Ports),
+and the port budgets in the specification (Timing budgets).
 
-The instances abut east to west. Each ``chain_in_*`` pin on the west edge lies
-at exactly the y and on the same layer as its ``chain_out_*`` partner on the
-east edge, in the order valid, data[0] to data[63], ready, alternating M4 and
-M6, between 5 and 35 um above the south edge. Abutted instances connect with no
-routing. The westmost instance's ``chain_in_valid`` is tied low, and the
-eastmost instance's ``chain_out_*`` go to the result sink.
+Row of six
+----------
 
-The chain budget is 613 ps outside each pin on each side, counted from the
-mean clock arrival at the port registers. Two neighbours see the same latency
-because each block's insertion delay is held to at most 350 ps at SS with at
-most 80 ps of skew, so the chip clock must reach the six ``core_clk`` pins with
-the same latency, within the chip's own skew budget.
+Every instance is placed R0, with its south edge on the same y. Instance k
+(0 to 5, west to east) has its west edge at k x 294.732 um from the row's
+origin, so the row is 1,768.392 um wide. A mirrored or flipped instance would
+put its chain pins on the wrong edge or at the wrong height for its
+neighbours, and would move the M8 crossings that its IR-drop analysis assumes.
 
-Clocks and resets
------------------
+* ``chain_out_*`` of instance k meet ``chain_in_*`` of instance k + 1 at the
+  shared edge, pin on pin, at the same y and on the same layer. Each pin
+  touches its die edge, so the two shapes meet with zero offset.
+* The westmost instance has ``chain_in_valid`` and ``chain_in_data`` tied low.
+  Its ``chain_in_ready`` is left open.
+* The eastmost instance drives the result sink with ``chain_out_valid`` and
+  ``chain_out_data``, and the sink drives its ``chain_out_ready``.
+* The host writes each instance's position into CTRL.camera after reset, so
+  that the records of the six instances can be told apart.
 
-``core_clk`` and ``fab_clk`` enter on the south edge and are asynchronous.
-``chain_rst_n`` is driven for all six instances together, so that a core reset
-of one instance (``core_rst_n``) never loses a neighbour's record. Each reset
-is at least 4 cycles of its clock long (doc/spec.rst, Resets).
+The core margin is 2.16 um on every side, so the standard cell rows of two
+neighbours end 4.32 um apart and no spacing is needed between the dies.
+
+Pins
+----
+
+All pins touch the die edge. The south pins are 0.024 by 0.084 um on M5,
+spread evenly over the west third (patch stream), the centre (clocks, resets
+and test) and the east third (AHB-Lite). The chain pins alternate M4 (0.084
+by 0.024 um) and M6 (0.070 by 0.032 um) up the west and east edges, in the
+order valid, data[0] to data[63], ready, on the routing tracks between 5.484
+and 34.512 um. The positions below are read from the final database of the
+run 10 trial. The pin script places them the same way in every run on the
+frozen outline.
+
+.. list-table:: Pins by group (run 10 trial)
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - width
+     - clock
+     - side and layer
+     - position (um)
+   * - patch_valid, patch_ready, patch_last
+     - in, out, in
+     - 1 each
+     - core_clk
+     - south, M5
+     - x 5.004, 6.396, 5.724
+   * - patch_data[127:0]
+     - in
+     - 128
+     - core_clk
+     - south, M5
+     - x 7.116 to 97.260
+   * - chain_in_valid, chain_in_data[63:0]
+     - in
+     - 1, 64
+     - core_clk
+     - west, M4 and M6
+     - y 5.484 to 34.044
+   * - chain_in_ready
+     - out
+     - 1
+     - core_clk
+     - west, M6
+     - y 34.512
+   * - chain_out_valid, chain_out_data[63:0]
+     - out
+     - 1, 64
+     - core_clk
+     - east, M4 and M6
+     - y 5.484 to 34.044, as the chain_in partner
+   * - chain_out_ready
+     - in
+     - 1
+     - core_clk
+     - east, M6
+     - y 34.512
+   * - scan_in[15:0]
+     - in
+     - 16
+     - core_clk for 0 to 14, fab_clk for 15
+     - south, M5
+     - x 99.228 to 167.628
+   * - scan_out[15:0]
+     - out
+     - 16
+     - core_clk for 0 to 14, fab_clk for 15
+     - south, M5
+     - x 116.988 to 190.428
+   * - core_rst_n, chain_rst_n, fab_rst_n
+     - in
+     - 1 each
+     - asynchronous
+     - south, M5
+     - x 134.700, 137.244, 192.972
+   * - core_clk, fab_clk
+     - in
+     - 1 each
+     - 
+     - south, M5
+     - x 139.788, 195.468
+   * - scan_en, test_mode
+     - in
+     - 1 each
+     - static in each mode
+     - south, M5
+     - x 142.284, 144.828
+   * - ahb_hsel, ahb_hwrite, ahb_hready
+     - in
+     - 1 each
+     - fab_clk
+     - south, M5
+     - x 197.484, 198.540, 199.548
+   * - ahb_hreadyout, ahb_hresp
+     - out
+     - 1 each
+     - fab_clk
+     - south, M5
+     - x 200.604, 201.612
+   * - ahb_htrans[1:0], ahb_hsize[2:0]
+     - in
+     - 2, 3
+     - fab_clk
+     - south, M5
+     - x 202.668 to 206.796
+   * - ahb_haddr[15:0]
+     - in
+     - 16
+     - fab_clk
+     - south, M5
+     - x 207.852 to 223.404
+   * - ahb_hwdata[31:0]
+     - in
+     - 32
+     - fab_clk
+     - south, M5
+     - x 224.412 to 256.572
+   * - ahb_hrdata[31:0]
+     - out
+     - 32
+     - fab_clk
+     - south, M5
+     - x 257.580 to 289.740
+   * - VDD, VSS
+     - supply
+     - 27 straps each
+     -
+     - M7, full core height
+     - VDD x 4.80, VSS x 4.16, then every 10.8
+
+Bus bits lie in index order, west to east on the south edge and south to
+north on the chain edges. The north edge has no pins.
+ahb_htrans[0] is not read, because this slave treats SEQ as NONSEQ and BUSY as
+IDLE. In shift mode (scan_en and test_mode high) both clocks run at 10 ns, and
+each reset synchronizer follows its pin.
+
+Clock insertion
+---------------
+
+A record crosses from the east end of one instance to the west end of the
+next, so the latency of the chain's port registers decides how well two
+neighbours balance. We measured it at SS, TT and FF on the final database of
+the run 10 trial (run 10's placement with the clock gates split and the
+double-spacing rule removed behind them) with its extracted SPEF. That layout
+is a trial. Its detailed routing stopped after one iteration with 33,624
+router violations, so these figures will move once routing completes.
+
+The figures come from OpenSTA in openroad, with the ASAP7 LVT and SLVT
+Liberty of each corner, the typical SRAM views at every corner, the flow's
+final SDC, propagated clocks and no OCV derate. They count from an ideal edge
+at the clock pin. The BUFx2 that the block's constraints put on every input
+adds 45.3 ps at SS, 26.9 ps at TT and 17.2 ps at FF to every figure on this
+layout, and the sign-off run and the project's clock check count it. This measurement has no
+make target.
+
+* The west end is the 132 registers that capture ``chain_in_valid`` and
+  ``chain_in_data``, with the one that drives ``chain_in_ready`` among them.
+* The east end is the 71 registers that capture ``chain_out_ready``, with the
+  65 that drive ``chain_out_valid`` and ``chain_out_data`` among them.
+
+.. list-table:: Clock insertion from the pin in ps, min to max (mean), run 10 trial
+   :header-rows: 1
+
+   * - corner
+     - west end
+     - east end
+     - every core_clk register and SRAM (17,938)
+     - fab_clk registers (97)
+   * - SS
+     - 289.5 to 304.2 (294.2)
+     - 302.9 to 313.4 (308.0)
+     - 250.7 to 363.4 (307.8)
+     - 71.7 to 79.2 (75.0)
+   * - TT
+     - 227.0 to 239.3 (231.8)
+     - 237.8 to 248.3 (243.0)
+     - 204.0 to 287.7 (242.4)
+     - 56.4 to 63.1 (59.3)
+   * - FF
+     - 192.7 to 203.6 (197.8)
+     - 201.4 to 213.1 (207.2)
+     - 176.9 to 246.7 (206.6)
+     - 47.9 to 54.4 (50.7)
+
+With the same latency at both ``core_clk`` pins, the west end of the receiving
+instance sees the clock 13.8 ps earlier on average than the east end of the
+sender at SS, and up to 23.9 ps earlier between the latest launch and the
+earliest capture. That costs setup on ``chain_out_data`` and gives the same
+amount of hold margin. On ``chain_in_ready`` it is the other way round. At FF
+the figures are 9.4 and 20.4 ps.
+
+The chip must deliver ``core_clk`` to the six pins with equal latency, and
+any difference between them adds to the figures above. The block's limit of
+350 ps at SS counts the BUFx2 and is not met on this layout. With the BUFx2
+the latest register is at 407.0 ps and the chain ends are at 358.7 ps at
+most.
+``fab_clk`` has no path between instances.
+
+Resets
+------
+
+``chain_rst_n`` resets the result chain alone, that is the skid buffer at the
+west edge, the east queue and the output register. ``core_rst_n`` resets the
+rest of the core domain and leaves the chain running, so records from the
+western neighbours keep passing while one instance is reset. The six
+``chain_rst_n`` pins must be driven from one source.
+
+* Assert all six ``chain_rst_n`` together at power-up, with ``core_rst_n`` and
+  ``fab_rst_n``, for at least 4 cycles of ``core_clk`` (4 of ``fab_clk`` for
+  ``fab_rst_n``).
+* To restart one instance, assert its ``core_rst_n`` alone. Records in its
+  chain stage are kept and delivered once.
+* Asserting ``chain_rst_n`` of one instance alone can lose a record that sits
+  in that instance's chain stage, or that its western neighbour hands over at
+  the first three edges of the reset (E to E + 2 in the specification,
+  Resets). It is therefore kept for a reset of the whole row.
+
+Each pin is released through a two-flop synchronizer on the block's own clock.
+The six instances may leave reset one cycle apart, which is safe because
+``chain_in_ready`` and ``chain_out_valid`` stay low until each instance's reset
+has ended.
+
+Power grid
+----------
+
+The block's grid has M1 and M2 follow-pins, M5 and M6 straps, and the M7
+straps that are its VDD and VSS pins. The M7 straps run north to south over
+the full core height, 0.544 um wide, one VDD and one VSS strap every 10.8 um.
+Nothing is drawn on M8 or M9.
+
+The block's IR-drop analysis feeds each rail only where the chip's M8 straps
+cross the block's M7 straps of the same rail. It assumes that the chip runs M8
+straps east to west across the whole row, with VDD and VSS alternating every
+20 um, so that each rail repeats at a 40 um pitch.
+
+* VDD straps are centred 10, 50, 90, 130 and 170 um above the block's south
+  edge.
+* VSS straps are centred 30, 70, 110, 150 and 190 um above it.
+* The chip must place a via stack from M8 to M7 at every crossing with a strap
+  of the same rail, 135 for each rail and instance.
+
+All six instances sit on the same y, so one M8 pattern serves the row. M9 and
+everything above the M8 crossings belong to the chip.
 
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS. Nothing is drawn on M8
-or M9, which belong to the chip grid. The block's IR-drop analysis feeds the
-M7 straps only where the chip's M8 straps cross them. It assumes M8 straps
-running east to west across the block with VDD and VSS alternating every 20 um,
-so each rail repeats at a 40 um pitch. The 3% per rail of the block's
-specification is the drop below the M7 pins. The chip grid's own drop above M7
-is budgeted by the chip.
+Run 10 gives 73.1 mW for one instance. The sign-off power check took the
+activity of the bench's workload run (``test=workload``, 15 blobs over four
+frames, 333.4 us at the 943 ps period) on the final netlist, with extracted
+parasitics, at the typical corner and 0.7 V. The simulation has no cell
+delays, so glitch power is left out.
 
-Test
-----
+.. list-table:: Power of one instance, run 10
+   :header-rows: 1
 
-Sixteen scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are in
-the core_clk domain and chain 15 in the fab_clk domain. Shift runs at 10 ns
-with ``scan_en`` and ``test_mode`` high. In test mode each reset synchronizer
-follows its pin.
+   * - part
+     - mW
+   * - SRAM macros
+     - 43.5
+   * - clock network
+     - 13.0
+   * - registers
+     - 8.7
+   * - logic
+     - 7.9
+   * - total
+     - 73.1
+   * - of which leakage
+     - 1.7
+
+The SRAM figure is an estimate. It rests on the typical Liberty of the fakeram
+macros plus 3 mW for each 256x256 macro and 1.5 mW for each of the others
+(16.5 mW in all). One instance draws about 104 mA at 0.7 V, and the row about
+627 mA (439 mW).
+
+IR drop
+-------
+
+The block's share of the static IR drop is 3% per rail (21 mV at 0.7 V),
+counted from the M8 crossings down to the cells. The chip grid's own drop,
+from its supply to the M8 crossings, adds to it and is budgeted by the chip.
+At the power above and with the assumed crossings, run 10 used nearly all of
+the block's share.
+
+.. list-table:: Static IR drop, run 10
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - share of 0.7 V
+     - limit
+   * - VDD
+     - 18.9 mV
+     - 2.69%
+     - 21 mV (3%)
+   * - VSS
+     - 20.7 mV
+     - 2.96%
+     - 21 mV (3%)
+
+A chip grid with fewer crossings than assumed, for example a wider M8 pitch,
+raises these figures and needs a new analysis of the block.
+
+Timing views
+------------
+
+``make views`` writes a Liberty timing model of the routed block at SS, TT and
+FF, from the routed database and its SPEF, with an SDC that has no driving
+cell on the ports. Each arc therefore begins at the pin, and the chip adds the
+delay of its own driver.
+
+* The views model port timing only: setup and hold of each input against its
+  clock and clock-to-output of each output, with the block's clock insertion
+  inside the arcs.
+* They carry no power, no leakage and no noise model. Power and IR drop come
+  from the figures above.
+* They hold no internal path, so chip timing with them leaves out every path
+  inside the block, which the block's own sign-off covers.
+
+Two checks compare the views with the layout. The Liberty check times the
+routed block at each corner and requires every port arc of the view to agree
+within 10 ps. The abutment check places two instances side by side and
+requires every chain pin to meet its partner at zero offset. These
+notes quote no figures from the views or from either check.
+
+Not checked
+-----------
+
+* The insertion figures come from a trial layout whose detailed routing
+  stopped after one iteration, and no completed routing has been measured.
+* The power, IR-drop and clock figures come from two different layouts
+  (run 10 and its trial), so they are not one consistent set.
+* The M8 crossings are an assumption of the block. No chip grid has been
+  analysed with the block.

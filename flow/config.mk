@@ -35,12 +35,20 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 943
+# Register arrays are mapped to flops per element before synthesis, so that
+# each flop keeps the name of its RTL element for the rtl check.
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/synth_arrays.tcl
 
 # FLOORPLAN
-# PRE_FLOORPLAN_TCL sizes the core from the synthesized area, FOOTPRINT_TCL
+# PRE_FLOORPLAN_TCL sets the frozen outline and reports the area, FOOTPRINT_TCL
 # places the ports and POST_FLOORPLAN_TCL swaps the flops to scan flops.
+# The core is the outline frozen with the RTL: run 06's 124,114 cells and
+# nine macros at 53% utilization and aspect 1.5, rounded to whole rows and
+# sites.
 export CORE_UTILIZATION_TARGET = 0.53
 export CORE_ASPECT_TARGET      = 1.5
+export CORE_WIDTH_UM           = 290.412
+export CORE_HEIGHT_UM          = 193.590
 export CORE_MARGIN_UM          = 2.16
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL           = $(FLOW_DIR)/pins.tcl
@@ -83,25 +91,15 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
-# Repair after global routing spent over 300 iterations at -68.8 ps on the
-# east queue's pointer path without gaining (run 06), and its incremental
-# reroute took 25 minutes. The last repair runs instead as the ECO on the
-# routed database, with extracted parasitics.
+# The stock repair after global routing spent over 300 iterations at -68.8 ps
+# on one path without gaining (run 06), and its incremental reroute took 25
+# minutes. The project's own repair in POST_GLOBAL_ROUTE_TCL runs after the
+# antenna repair instead, with design rules first and a bounded setup repair,
+# and the ECO on the routed database does the rest with extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/drt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# DETAILED ROUTING ITERATIONS
-# Pin access takes 10 minutes and the first iteration of detailed routing 84
-# minutes at 8 threads (run 09), and the router cannot save its state between
-# iterations. To bring a whole sign-off run within one working session, the
-# flow stops after the first iteration (iteration 0) and keeps the violations
-# that are left, which the sign-off checks drc and lvs then report. Each
-# antenna repair after detailed routing would route again, so that repair is
-# skipped as well: antenna repair runs after global routing (0 violations left
-# in run 09), and the sign-off check antenna judges the routed layout. Give
-# DETAILED_ROUTE_END_ITERATION= (empty) and SKIP_ANTENNA_REPAIR_POST_DRT=0 on
-# the command line to route to the end.
-export DETAILED_ROUTE_END_ITERATION = 0
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+utl::info FLW 982 "Slew and capacitance violations after design repair: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]."
 repair_timing_helper -setup
 repair_timing_helper -hold
 

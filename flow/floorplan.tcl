@@ -21,8 +21,6 @@ if { $cell_count == 0 || $macro_count != 9 } {
 }
 
 # CORE SIZE
-# The core is rounded to whole sites and rows, so the utilization printed
-# below is the one the floorplan really starts from.
 set site NULL
 foreach lib [[ord::get_db] getLibs] {
   if { $site == "NULL" } {
@@ -32,11 +30,16 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 
-set target_util $::env(CORE_UTILIZATION_TARGET)
-set aspect $::env(CORE_ASPECT_TARGET)
-set core_target [expr { ($cell_area + $macro_area) / $target_util }]
-set core_height [expr { round(sqrt($core_target / $aspect) / $row_height) * $row_height }]
-set core_width [expr { round($core_height * $aspect / $site_width) * $site_width }]
+# The outline was frozen with the RTL, from run 06's netlist at the target
+# utilization and aspect. Later netlists keep it, and only the starting
+# utilization moves.
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
+set rows [expr { $core_height / $row_height }]
+set sites [expr { $core_width / $site_width }]
+if { abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6 } {
+  utl::error FLW 902 "Core $core_width x $core_height um is not whole rows and sites."
+}
 set util [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
 
 # DIE AND CORE

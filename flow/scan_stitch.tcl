@@ -116,9 +116,95 @@ for { set chain 0 } { $chain < 15 } { incr chain } {
 }
 lappend chains [list fab_clk [serpentine [dict get $domains fab_clk] $strip]]
 
+# CHAIN ENDS AT THE SCAN PORTS
+# The scan ports sit together on the south edge, while most chains cover a
+# patch far from it. A port link that crosses the core misses the shift budget
+# of the port (scan_out[13] by 146.3 ps in run 10), so each chain starts and
+# ends on the free flop of its clock nearest its own ports, taken from whatever
+# chain held it. The long link then joins two flops on one tree.
+proc port_xy { name } {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc nearest_flop { insts xy taken domain check_sync } {
+  lassign $xy px py
+  set best ""
+  set best_distance 0
+  foreach inst $insts {
+    if { [dict exists $taken $inst] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py) }]
+    if { $best ne "" && $distance >= $best_distance } {
+      continue
+    }
+    if { $check_sync && [first_sync_stage $inst $domain] } {
+      continue
+    }
+    set best $inst
+    set best_distance $distance
+  }
+  return $best
+}
+
+set taken [dict create]
+set ends {}
+set index 0
+foreach item $chains {
+  lassign $item domain flops
+  set pool [dict get $domains $domain]
+  set head [nearest_flop $pool [port_xy "scan_in\[$index\]"] $taken $domain 0]
+  dict set taken $head 1
+  set tail [nearest_flop $pool [port_xy "scan_out\[$index\]"] $taken $domain 1]
+  dict set taken $tail 1
+  lappend ends [list $head $tail]
+  incr index
+}
+set ended {}
+set index 0
+foreach item $chains {
+  lassign $item domain flops
+  lassign [lindex $ends $index] head tail
+  set inner {}
+  foreach inst $flops {
+    if { ![dict exists $taken $inst] } {
+      lappend inner $inst
+    }
+  }
+  lappend ended [list $domain [concat [list $head] $inner [list $tail]]]
+  incr index
+}
+set chains $ended
+
 # STITCHING
 # SDFH has only QN, so each link inverts. A chain never ends on the first
 # stage of a synchronizer, whose output would reach a scan port directly.
+# A scan input drives its chain through a buffer at the port, the one that
+# buffer_ports gave it or a new one.
+set ::added_buffers 0
+proc port_buffer_output { net index } {
+  set block [ord::get_db_block]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_in_buffer_$index"]
+  lassign [port_xy "scan_in\[$index\]"] x y
+  set core [$block getCoreArea]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - 1000) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - 1000) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
+  [$buffer findITerm Y] connect $out
+  incr ::added_buffers
+  return $out
+}
+
 set removed_ties 0
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set index 0
@@ -142,7 +228,7 @@ foreach item $chains {
     set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $in_net
   }
-  set previous $in_net
+  set previous [port_buffer_output $in_net $index]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -190,7 +276,10 @@ set core_lengths [lrange $lengths 0 14]
 set shortest [tcl::mathfunc::min {*}$core_lengths]
 set longest [tcl::mathfunc::max {*}$core_lengths]
 puts "Scan: core_clk chains of $shortest to $longest flops, fab_clk chain of [lindex $lengths 15]"
-puts "Scan: $removed_ties scan_out tie cells removed"
+puts "Scan: $removed_ties scan_out tie cells removed, $::added_buffers scan_in buffers added"
+if { $::added_buffers > 0 } {
+  global_connect
+}
 if { $longest > 1.1 * $shortest } {
   utl::error FLW 945 "Core chains differ by more than 10%."
 }
