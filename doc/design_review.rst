@@ -64,9 +64,9 @@ covers the finding. A finding whose cover has not yet run says so.
      - After its reset each side ignores the other's flag until it has seen
        it low. An access answered with ERROR has had no effect. Each reset has
        a minimum length in the specification.
-     - bench run ``test=reset_ahb`` (core reset and fab reset, each alone at
-       minimum length, at 44 offsets across a crossing write, register state
-       checked after each)
+     - bench run ``test=reset_ahb`` (core reset alone, fab reset alone and all
+       three together at minimum length, at 44 offsets across a crossing
+       write, register state checked after each)
    * - R6
      - Head scores pass through ReLU and INT8 saturation. With every head
        accumulator negative each score is 0 and argmax returns class 0. Two
@@ -89,7 +89,9 @@ covers the finding. A finding whose cover has not yet run says so.
      - result_chain has its own reset, chain_rst_n, which the chip drives for
        all instances together. A core reset stops only local records.
      - bench run ``test=reset`` (core reset alone in mid-traffic with passing
-       records, none lost; chain reset alone; ready and valid low in reset)
+       records, none lost; chain reset alone; ready and valid low in reset; a
+       transfer offered in the first cycle after each reset); the reset tests
+       are listed in the interface specification (Reset tests)
    * - R9
      - The north band leaves the MAC array about 52 um, which is 70 to 80%
        full once hold buffers are added.

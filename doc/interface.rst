@@ -225,7 +225,11 @@ zero-wait OKAY. A started transfer is answered as follows.
 An ERROR takes two cycles: ahb_hresp high with ahb_hreadyout low, then both
 high. An access answered with ERROR has had no effect, except a write of
 WDATA7 cut by a core reset, which leaves the weight word it addressed undefined.
-During the fab reset ahb_hreadyout is high and ahb_hresp low.
+During the fab reset ahb_hreadyout is high and ahb_hresp low. The
+synchronizers of the acknowledge and link flags keep sampling through a fab
+reset, so after a fab reset alone the core is still seen linked, and an access
+whose address phase is sampled in the first cycle after the reset is carried
+out and answered OKAY.
 
 Registers
 ---------
@@ -372,3 +376,76 @@ Meeting requests
        reloads the weights after every core reset
    * - fab reset during an AHB access
      - no response; the access is carried out once or not at all
+
+Reset tests
+-----------
+
+The specification (Control, Resets) gives the resets, their minimum lengths
+and the edges E and R. Every reset in the bench runs below is held
+for its minimum length, 4 edges of its own clock, and released 0.3 of a period
+after the fourth edge, so R is E + 4. A transfer counts as offered in the
+first cycle after a reset when patch_valid, chain_in_valid or an AHB address
+phase is high at edge R + 4. The bench counts these offers for each domain, and
+a run fails when a case expects an offer that did not happen.
+
+.. list-table:: Reset tests
+   :header-rows: 1
+   :widths: 20 16 40
+
+   * - case
+     - bench run
+     - what is checked
+   * - core_rst_n alone in mid-traffic
+     - ``test=reset``
+     - Asserted 100 beats before the end of a two-blob burst while passing
+       records flow. The blobs and their records are lost, every passing
+       record is delivered once, every register reads its reset value, and
+       the records after the reload match the model.
+   * - chain_rst_n alone in mid-traffic
+     - ``test=reset``, ``test=reset_ahb``
+     - Asserted while local and passing records move under random ready. A
+       record in the skid buffer or the output register may be lost but none
+       is delivered twice, local records wait in the record queue, and every
+       register keeps its value.
+   * - fab_rst_n alone in mid-traffic
+     - ``test=reset``
+     - Asserted during an AHB read while packets and records flow. The read
+       gets no response, and the stream, the chain and the records go on.
+   * - access in the first cycle after core_rst_n
+     - ``test=reset``
+     - A patch beat is offered at R + 4 after the core reset alone and after
+       all three together. It is not taken while CTRL.run is 0, and its blob
+       is processed once the host has reloaded the block.
+   * - access in the first cycle after chain_rst_n
+     - ``test=reset``
+     - A passing record is offered at R + 4 after the chain reset alone and
+       after all three together, and is delivered once.
+   * - access in the first cycle after fab_rst_n
+     - ``test=reset``
+     - An AHB address phase is sampled at R + 4. After the fab reset alone the
+       access must be answered OKAY with the register's value. After all
+       three together the core may not be linked yet, so ERROR is allowed,
+       but a read answered OKAY must return the reset value.
+   * - each reset alone at its minimum length
+     - ``test=reset``, ``test=reset_ahb``
+     - As in the rows above and the crossing row below.
+   * - all three together at their minimum length
+     - ``test=reset``, ``test=reset_ahb``, every run
+     - During traffic in ``test=reset``, across a crossing in
+       ``test=reset_ahb``, and as the first reset of every run.
+   * - from a random start state
+     - every run, in the gatesim check of sign-off
+     - The first reset of each run, all three together at their minimum
+       length, acts on flops and memories started from three random seeds and
+       from all ones, on the synthesized and the final netlist. The RTL runs
+       start from zeros.
+   * - in each cycle of a transfer between clocks
+     - ``test=reset_ahb``
+     - The core reset alone, the fab reset alone and all three together are
+       each asserted at 44 offsets one core period apart, from 8 ns before
+       the address phase of a crossing write of WDATA7 to 32 ns after it.
+       The four-phase crossing ends 9 fab cycles (22.5 ns) after the address
+       phase, when the fab side sees the acknowledge low again (Mutants 04
+       record). After each step the registers are read back. The write is
+       carried out once or not at all, and a write answered ERROR has had no
+       effect.

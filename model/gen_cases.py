@@ -35,6 +35,7 @@ OP_AHB_IDLE = 0x14
 OP_AHB_NOREADY = 0x15
 OP_CHECK_BEATS = 0x16
 OP_WAIT_OUT_LOCAL = 0x17
+OP_CHECK_FIRST = 0x18
 OP_END = 0xFF
 
 FLAG_PIPELINED = 1
@@ -978,7 +979,8 @@ def case_reset_ahb(library):
     c.read(m.REG_ID, flags=FLAG_RETRY)
     c.command(OP_SPECIAL, SPECIAL_RESET_SWEEP, RESET_CORE, 44)
     c.command(OP_SPECIAL, SPECIAL_RESET_SWEEP, RESET_FAB, 44)
-    c.extra_ns += 2 * 44 * 1500
+    c.command(OP_SPECIAL, SPECIAL_RESET_SWEEP, RESET_CORE | RESET_FAB | RESET_CHAIN, 44)
+    c.extra_ns += 3 * 44 * 1500
     c.model.core_reset()
     c.read_registers(full=True)
 
@@ -1004,6 +1006,7 @@ def case_reset(library):
     c.read(m.REG_ID, flags=FLAG_RETRY)
     c.command(OP_CYCLES, 200)
     c.command(OP_CHECK_BEATS, 0)
+    c.command(OP_CHECK_FIRST, 1, 1, 1)
     c.setup(gate=48, exit_y=3200, camera=2, reset=False)
     c.send([c.blob(frame, 3000, 3000, 1), c.blob(frame, 5000, 3000, 2), c.frame_end(frame)])
     c.settle()
@@ -1018,10 +1021,12 @@ def case_reset(library):
     assert len(c.records) == 3
     c.pass_records(30)
     c.command(OP_WAIT_OUT_LOCAL)
+    c.command(OP_CHAIN_MODE, 40, 100)
     c.reset(RESET_CHAIN, delay_ps=jitter(), blocking=False)
     c.pass_records(10)
     c.command(OP_WAIT_RESET)
     c.settle()
+    c.command(OP_CHECK_FIRST, 1, 2, 1)
     c.command(OP_WAIT_PASS)
     c.read_registers()
     c.read_counters()
@@ -1038,6 +1043,7 @@ def case_reset(library):
     c.command(OP_WAIT_RESET)
     c.read_registers(full=True)
     c.command(OP_CHECK_BEATS, 0)
+    c.command(OP_CHECK_FIRST, 2, 2, 1)
     c.command(OP_WAIT_PASS)
     c.setup(gate=48, exit_y=3200, camera=6, reset=False)
     c.send([c.blob(frame, 4000, 3100, 6), c.frame_end(frame)])
@@ -1051,11 +1057,14 @@ def case_reset(library):
     c.pass_records(20)
     c.command(OP_WAIT_BEATS, c.beats - 150)
     c.reset(RESET_FAB, delay_ps=40 + jitter(), blocking=False)
-    for _ in range(12):
-        c.read(m.REG_STATUS, mask=0, expect=m.EITHER, flags=FLAG_ABORTABLE)
+    # The read in flight is cut, and the next access waits for the first cycle after the reset,
+    # where the core is still linked and must answer OKAY. Both blobs of this frame lie within
+    # either gate, so the moment the new gate applies is free.
+    c.read(m.REG_GATE, flags=FLAG_ABORTABLE)
+    c.read(m.REG_GATE, flags=FLAG_ABORTABLE)
+    c.write(m.REG_GATE, 52)
     c.command(OP_WAIT_RESET)
-    # both blobs of this frame lie within either gate, so the moment the new gate applies is free
-    c.write(m.REG_GATE, 52, flags=FLAG_RETRY)
+    c.command(OP_CHECK_FIRST, 2, 2, 2)
     c.settle()
     c.command(OP_WAIT_PASS)
     c.read_registers()
@@ -1064,17 +1073,19 @@ def case_reset(library):
     # all three together at their minimum length
     frame += 1
     c.write(m.REG_EXIT_Y, 3300)
-    c.command(OP_CHAIN_MODE, 60, 80)
+    c.command(OP_CHAIN_MODE, 60, 100)
     c.send([c.blob(frame, 2000, 3200, 7), c.blob(frame, 4000, 3200, 8), c.frame_end(frame)], modeled=False)
     c.pass_records(30)
     c.command(OP_WAIT_BEATS, c.beats - 300)
     c.reset(RESET_CORE | RESET_FAB | RESET_CHAIN, delay_ps=jitter(), blocking=False)
-    for _ in range(6):
-        c.read(m.REG_STATUS, mask=0, expect=m.EITHER, flags=FLAG_ABORTABLE)
     frame = 500
     c.send([c.blob(frame, 8000, 3300, 9)], deferred=True)
     c.pass_records(6)
+    # the core may not be linked yet in the first fab cycle, but a read answered OKAY sees reset values
+    c.read(m.REG_GATE, expect=m.EITHER, flags=FLAG_ABORTABLE)
+    c.read(m.REG_GATE, expect=m.EITHER, flags=FLAG_ABORTABLE)
     c.command(OP_WAIT_RESET)
+    c.command(OP_CHECK_FIRST, 3, 3, 3)
     c.read(m.REG_ID, flags=FLAG_RETRY)
     c.read_registers()
     c.setup(gate=48, exit_y=3320, camera=7, reset=False)

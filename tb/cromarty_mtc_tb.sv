@@ -26,6 +26,7 @@ module cromarty_mtc_tb;
   localparam int OP_AHB_NOREADY = 'h15;
   localparam int OP_CHECK_BEATS = 'h16;
   localparam int OP_WAIT_OUT_LOCAL = 'h17;
+  localparam int OP_CHECK_FIRST = 'h18;
   localparam int OP_END = 'hFF;
 
   localparam int FLAG_PIPELINED = 1;
@@ -317,6 +318,24 @@ module cromarty_mtc_tb;
       miss("chain_out_valid high during chain reset");
   end
 
+  // TRANSFERS OFFERED IN THE FIRST CYCLE AFTER A RESET
+  // The edge after R + 3 is the first at which the domain may take a transfer.
+  int core_first_offers = 0;
+  int chain_first_offers = 0;
+  int fab_first_offers = 0;
+
+  always @(posedge core_clk) begin
+    if (core_seen && core_rst_n && core_high == 4 && patch_valid)
+      core_first_offers++;
+    if (chain_seen && chain_rst_n && chain_high == 4 && chain_in_valid)
+      chain_first_offers++;
+  end
+
+  always @(posedge fab_clk) begin
+    if (fab_seen && fab_rst_n && fab_high == 4 && ahb_hsel && ahb_htrans[1] && ahb_hready)
+      fab_first_offers++;
+  end
+
   // OUTPUTS CHANGE ONLY AT THEIR CLOCK EDGE
   always @(patch_ready or chain_in_ready or chain_out_valid or chain_out_data) begin
     if (core_seen && chain_seen && $realtime != core_rise_time)
@@ -563,8 +582,8 @@ module cromarty_mtc_tb;
     bit accepted;
     bit error_first;
     int waits;
-    while (!fab_active())
-      @(posedge fab_clk);
+    // Waiting on falling edges puts an access that waits out a fab reset into the
+    // first cycle after it.
     @(negedge fab_clk);
     while (!fab_active())
       @(negedge fab_clk);
@@ -813,7 +832,7 @@ module cromarty_mtc_tb;
     int response;
     logic [31:0] gate;
     ahb_retry(1'b0, REG_ID, 32'h4D54_4331, 32'hFFFF_FFFF);
-    if (mask == RESET_CORE) begin
+    if ((mask & RESET_CORE) != 0) begin
       gate = first_response == RESP_OKAY ? 32'h0ABC : 32'h0;
       ahb_read(REG_GATE, gate);
       for (int r = 0; r < REGISTER_COUNT; r++) begin
@@ -875,8 +894,7 @@ module cromarty_mtc_tb;
         end
         begin
           #(offset);
-          assert_reset(mask);
-          hold_reset(mask, 4);
+          reset_pulse(mask, 0, 4, 4, 4);
         end
       join
       sweep_response = ahb_op_response[0];
@@ -1100,6 +1118,12 @@ module cromarty_mtc_tb;
           if (beats_taken != longint'(field[1]))
             miss($sformatf("%0d beats taken since the core reset, expected %0d", beats_taken, field[1]));
         end
+        OP_CHECK_FIRST: begin
+          if (core_first_offers < int'(field[1]) || chain_first_offers < int'(field[2]) ||
+              fab_first_offers < int'(field[3]))
+            miss($sformatf("transfers offered in the first cycle after a reset: core %0d, chain %0d, fab %0d, expected %0d, %0d, %0d",
+                           core_first_offers, chain_first_offers, fab_first_offers, field[1], field[2], field[3]));
+        end
         OP_WAIT_OUT_LOCAL: begin
           do
             @(posedge core_clk);
@@ -1155,6 +1179,9 @@ module cromarty_mtc_tb;
     stream_gap = 0;
     chain_out_percent = 100;
     chain_in_percent = 100;
+    core_first_offers = 0;
+    chain_first_offers = 0;
+    fab_first_offers = 0;
   endfunction
 
   // A directed case file carries the sum of the shared patches, weights and requantization
