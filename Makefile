@@ -45,8 +45,17 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+# With glibc's allocator the detailed router keeps what its workers free, and
+# held 38 to 44 GB at 8 threads from its first iteration on (a malloc_trim on
+# the running router returned 18 GB of 40.6). Under jemalloc the same routing
+# fell back to 4.5 GB after iteration 0, with the same violations, so the
+# other steps of a run fit beside it. Its own peak inside iteration 0 stays at
+# 37 GB.
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 route: cts
-	$(ORFS) route
+	@test -f $(ROUTE_MALLOC) || { echo "route: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) route
 
 finish: route
 	$(ORFS) finish
@@ -74,7 +83,7 @@ eco-run:
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	@for attempt in 1 2 3 4; do \
 		log=$(ECO_LOGS)/5_eco_route_$$attempt.log; \
-		if $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+		if LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 			RUN_LOG_NAME_STEM=5_eco_route_$$attempt; then exit 0; fi; \
 		grep -o 'Pin .* does not have access point' $$log | sed 's/^Pin //; s/ does not.*//' \
 			> $(ECO_RESULTS)/blocked_pins.txt; \

@@ -72,7 +72,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # nearer the real share spreads them.
 export PLACE_DENSITY          = 0.52
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/chain_ends.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/gpl_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 
 # ROUTING
