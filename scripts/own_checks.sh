@@ -34,6 +34,10 @@ check clock_tree_spef_fault clock-tree-spef-fault CLOCK_DB=$final
 check vt_share vt-share VT_DB=$final
 check scan_sim scan-sim PLACED_ODB=$final
 
+# HAND-OFF VIEWS
+check liberty liberty-check FINAL_ODB=$final
+check abutment abutment-check FINAL_ODB=$final
+
 # RTL AND NETLIST
 check xcheck xcheck
 check reset_align reset-align
