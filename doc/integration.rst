@@ -341,8 +341,18 @@ Timing views
 
 ``make views`` writes a Liberty timing model of the routed block at SS, TT and
 FF, from the routed database and its SPEF, with an SDC that has no driving
-cell on the ports. Each arc therefore begins at the pin, and the chip adds the
-delay of its own driver.
+cell and no load on the ports. Each arc therefore begins at the pin, and the
+chip adds the delay of its own driver and the load of its own wire.
+
+The views are nominal. write_timing_model leaves the block's OCV derates (5%
+on cells and wires, 10% on the SRAM macros) out of every arc, so the chip
+must apply its own derates to the block's cell as it does to any other.
+
+* The abstract keeps M8 and M9 free. Its obstructions cover M1 to M7 over the
+  macro but stop where the block's own metal ends near the west and east
+  edges, so that two abutted abstracts meet only at the chain pins.
+* write_timing_model leaves out the wire between a port and the cell that
+  drives it. The flow therefore places every port buffer next to its pin.
 
 * The views model port timing only: setup and hold of each input against its
   clock and clock-to-output of each output, with the block's clock insertion

@@ -884,12 +884,179 @@ give the M8 pitch that this assumes.
 Clock trees
 ^^^^^^^^^^^
 
-core_clk enters at the south centre and is built as one balanced tree over
-the core, with clock wires on M5 and M6. The SRAM clock pins hang on the
-register tree at taps that arrive about 40 ps before the registers' mean,
-which meets most of the macros' 50 ps input hold without buffers. Insertion
-delay at SS is at most 350 ps and skew at most 80 ps, so that neighbours in the
-chain see the same latency. fab_clk has a small tree near ahb_slave.
+core_clk enters at the south centre. The top of its tree is a trunk of our
+own, and the tree builder works only below the trunk's taps and the clock
+gates. Insertion delay at SS is at most 350 ps and skew at most 80 ps, so that
+neighbours in the chain see the same latency. fab_clk has a small tree of the
+builder's near ahb_slave.
+
+* A root buffer stands at the port, so that the port's BUFx2 driver sees one
+  short net. A spine runs north to the middle of the register area.
+* From there an H-tree of two levels fans out to 16 points on a 4 by 4 grid
+  over the register area, each point in the middle of a 73 by 48 um cell.
+  Every branch point feeds one buffer for each of its four arms, so the arms
+  of a level have the same length, driver and load.
+* Each point has two taps, one for the clock gates and one for the ungated
+  registers. Every gate and register joins the nearest tap of its kind, as
+  placed. A tap whose point falls on a macro stands at the macro's edge, and
+  registers beyond the macro go to the next point.
+* The builder then builds a tree for each tap net and each gated net. Its root
+  buffer below a tap or a gate drives a single load and is taken out.
+* Every gate is an ICGx5 and stands in the middle of its registers. A gate
+  with more than 32 registers, or whose registers span more than 60 um, is
+  split into copies, so that each gate drives one level of leaf buffers.
+* The trunk nets carry a rule of double width and spacing. The tree is timed
+  with its wires on M5. Global routing does not yet keep the clock nets on
+  M5 and above.
+
+Trunk buffers
+"""""""""""""
+
+The trunk is built from BUFx16f (SLVT) at a pitch of at most 70 um. We timed
+chains of each candidate on run 10's placement at SS, with clock wires
+estimated on M5, each stage driving the next of its type:
+
+.. list-table:: Stage delay at SS by repeater pitch (ps), run 10's placement
+   :header-rows: 1
+
+   * - cell
+     - 30 um
+     - 50 um
+     - 75 um
+     - 100 um
+   * - BUFx12 SLVT
+     - 26.9
+     - 34.6
+     - 46.3
+     - 60.8
+   * - BUFx16f SLVT
+     - 23.6
+     - 30.9
+     - 42.4
+     - 56.2
+   * - BUFx24 SLVT
+     - 28.0
+     - 35.6
+     - 47.4
+     - 61.9
+   * - BUFx12 LVT
+     - 31.0
+     - 39.9
+     - 53.5
+     - 70.2
+   * - BUFx16f LVT
+     - 27.2
+     - 35.7
+     - 48.7
+     - 64.3
+   * - BUFx24 LVT
+     - 31.8
+     - 40.3
+     - 53.7
+     - 70.2
+
+BUFx16f SLVT is the fastest at every pitch. Per micron it falls from 0.79 ps
+at 30 um to 0.56 ps at 75 um and more, while the slew at the next input rises
+from 18 ps at 30 um to 56 ps at 75 um and 88 ps at 100 um. With the 70 um
+limit the trunk's segments come out at 50 to 61 um, near 0.6 ps/um, with
+slews under 40 ps.
+
+Insertion budget
+""""""""""""""""
+
+The farthest registers lie about 340 um from the port, so distance alone costs
+about 200 ps of the 350. The levels below the trunk must fit in the rest.
+
+.. list-table:: core_clk insertion budget at SS, run 10's placement
+   :header-rows: 1
+
+   * - level
+     - distance (um)
+     - cells
+     - delay (ps)
+     - arrival (ps)
+   * - port driver
+     - 0
+     - BUFx2 (SDC)
+     - 8
+     - 8
+   * - spine
+     - 104
+     - root and 1 BUFx16f
+     - 54
+     - 62
+   * - H-tree, first level
+     - 121
+     - 2 BUFx16f
+     - 58
+     - 120
+   * - H-tree, second level
+     - 60
+     - 1 BUFx16f
+     - 27 to 33
+     - 147 to 153
+   * - tap and builder tree
+     - up to 40
+     - BUFx16f, 1 or 2 BUFx8 or BUFx12
+     - 77 to 110
+     - 224 to 257
+   * - clock gate and leaf
+     - up to 20
+     - ICGx5, 1 BUFx12
+     - 43 to 65
+     - 274 to 316
+
+The trunk reaches every tap point at 147 to 153 ps. A register tap lacks the
+gate and its tree, about 55 ps, and the builder's trees differ in depth with
+their number of sinks. After the tree, each tap is therefore padded
+with BUFx2 buffers of about 18 ps at its input until the middle of its
+registers' arrivals meets the latest tap's, and the taps then agree within
+half a pad. The arrivals in the table are those of the tree stage on run 10's
+placement, with the placement estimate.
+
+SRAM clock pins
+"""""""""""""""
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+since the builder would clock them on a tree of their own well ahead of the
+registers. After the tree, each pin gets a BUFx12 of its own at the macro's
+edge, hung on the nearest tree net that is early enough, and padded to arrive
+40 ps before the registers' mean. This meets most of the macros' 50 ps input
+hold without buffers. A pin takes about 25 fF, and hung straight on a leaf net
+it delayed the gates on that net by 60 ps.
+
+Result
+""""""
+
+.. list-table:: core_clk after the tree stage and its repair, run 10's placement
+   :header-rows: 1
+
+   * - figure
+     - builder alone, gates split
+     - trunk
+   * - insertion at SS (ps)
+     - 325.0 to 420.3
+     - 245.1 to 316.4
+   * - skew at SS (ps), flops alone
+     - 95.3, 66.8
+     - 71.3, 42.6
+   * - port registers from the mean at SS (ps)
+     - 16.7
+     - 8.5
+   * - clock pins over 60 ps of slew at TT
+     - 37 (worst 136.4)
+     - 6 (worst 68.7)
+   * - hold buffers after repair
+     - 3,551
+     - 1,847
+   * - setup and hold after repair (ps)
+     - +19.6, +4.4
+     - +2.1, +7.8
+
+Insertion counts from the port's arrival and includes the port's driver. The
+figures use the placement estimate with clock wires on M5. The six slow clock
+pins are gates on leaf nets of 60 to 75 um. The layout with the trunk was not
+yet routed, so no figure above is confirmed on a routed layout.
 
 Timing budgets
 --------------

@@ -27,45 +27,42 @@ utl::info FLW 970 "Took [llength $::sram_clock_pins] SRAM clock pins off the clo
 source [file join [file dirname [info script]] gate_split.tcl]
 
 # CLOCK GATES
-# The gates are SLVT. A gate of a compact group (up to 80 registers within
-# 80 um) is an ICGx5, which drives the root of its small tree hard, and the
-# gates of larger groups are ICGx2. Leaving the compact groups without a tree
-# of their own (set_cts_config -skip_nets) gained nothing in a trial, since the
-# tree builder balances the gates as a separate tree and pads the rest to it.
+# The gates are SLVT ICGx5. Each drives the first level of its own tree
+# directly, since the builder's root buffer behind it is taken out after the
+# tree (tree_trim.tcl).
+#
+# Each gate is moved to the middle of its registers before the trunk takes it
+# on. The tree builder moves gates there itself, up to 80 um in a trial on run
+# 10's placement, which left them far from the tap they had been given.
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set compact_max_sinks 80
-set compact_max_span 80.0
-set compact 0
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set net [[$inst findITerm GCLK] getNet]
-  set sinks 0
+  $inst swapMaster $gate_master
   set xs {}
   set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $inst} {
-      continue
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
-    incr sinks
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
   }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
-  if {$sinks <= $compact_max_sinks && $span <= $compact_max_span} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-    incr compact
-  } else {
-    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
-  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - [$gate_master getWidth] / 2.0)}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - [$gate_master getHeight] / 2.0)}]
+  $inst setLocation $x $y
 }
-utl::info FLW 979 "$compact clock gates of compact groups are ICGx5."
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and
 # above, which is nearer 19.
 set_wire_rc -clock -layer M5
+
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
+# TREE BUILDER
+# The flow's own options, limited to the nets below the trunk.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $::clock_builder_nets]]

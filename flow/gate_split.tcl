@@ -6,8 +6,14 @@
 # whose registers span more than split_span is cloned here, one copy for each
 # cluster of its registers, and each copy is placed among its own. Every copy
 # shares the gate's clock, enable and scan enable nets.
+#
+# A gate with more than split_registers registers is split as well. Its own
+# tree then has one level of leaf buffers like the smaller gates' trees. On
+# run 10's placement, gates of over 64 registers clocked them 72 to 81 ps after
+# their clock pin on average, and gates of 9 to 32 registers 55 to 57 ps.
 set split_span 60.0
 set split_reach 30.0
+set split_registers 32
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set split_gates 0
@@ -37,14 +43,16 @@ foreach inst [$block getInsts] {
   set ys [lmap point $points {lindex $point 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $split_span} {
+  if {$width + $height <= $split_span && [llength $sinks] <= $split_registers} {
     continue
   }
 
   # CLUSTERS
   # k-means on the register positions, seeded along the longer side, with as
-  # many clusters as split_reach fits into the span.
+  # many clusters as split_reach fits into the span, and enough to keep each
+  # within split_registers.
   set count [expr {min(4, max(2, int(ceil(($width + $height) / (2.0 * $split_reach)))))}]
+  set count [expr {max($count, int(ceil([llength $sinks] / double($split_registers))))}]
   set axis [expr {$width >= $height ? 0 : 1}]
   set order [lsort -real -index $axis $points]
   set centres {}

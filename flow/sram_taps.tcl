@@ -1,11 +1,10 @@
 # SRAM CLOCK TAPS
-# Each SRAM clock pin joins the output of an ungated tree buffer near it whose
-# arrival is closest to the registers' mean minus the lead below. The early clock
-# gives the SRAM inputs most of their 50 ps hold, and the read paths gain the same.
+# Each SRAM clock pin is driven from an ungated tree buffer near it and padded
+# to arrive at the registers' mean minus the lead below. The early clock gives
+# the SRAM inputs most of their 50 ps hold, and the read paths gain the same.
 source /opt/signoff/sdc.tcl
 sta::worst_slack_cmd max
 set sram_lead 40e-12
-set sram_reach 40.0
 
 proc ::tap_arrival {pin_name} {
   set pin [sta::find_pin $pin_name]
@@ -32,9 +31,12 @@ proc ::driver_iterm {net} {
 }
 
 # Candidate taps are the outputs of every buffer of the ungated core_clk tree,
-# found by walking from the clock port through buffers only.
+# found by walking from the clock port through buffers only. Trunk nets that
+# feed other trunk buffers are left out, since a load there would shift a
+# whole branch of the trunk.
 set block [ord::get_db_block]
 set taps {}
+set seen {}
 set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -48,9 +50,19 @@ while {[llength $pending]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && ![dict exists $taps $output]} {
+    if {$output eq "NULL" || [dict exists $seen $output]} {
+      continue
+    }
+    dict set seen $output 1
+    lappend pending $output
+    set inner 0
+    foreach load [$output getITerms] {
+      if {![$load isOutputSignal] && [string match clktrunk_* [[$load getInst] getName]]} {
+        set inner 1
+      }
+    }
+    if {!$inner} {
       dict set taps $output 1
-      lappend pending $output
     }
   }
 }
@@ -85,10 +97,40 @@ if {[llength $sram_pins] != 9} {
   utl::error FLW 977 "Expected 9 unconnected SRAM clock pins, found [llength $sram_pins]."
 }
 
-# Each tap's arrival is read before any SRAM joins it. A pin that lands more
-# than 15 ps off its target tries another tap, with the error it saw added to
-# its estimate, for up to three rounds. No two SRAMs share a tap.
+# Each pin gets a buffer of its own at the macro's edge. An SRAM clock pin
+# takes about 25 fF, and hung straight on a leaf net it delayed the clock gates
+# on that net by 60 ps. The tap now carries one buffer input and its wire.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set buffers {}
+set index 0
+foreach iterm $sram_pins {
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_buffer_${index}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set buffers $iterm $buffer
+  incr index
+}
+
+proc ::sram_tap_connect {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+# CHOICE OF TAP
+# Each buffer hangs on the nearest tap that reaches it early enough, counting
+# about 20 ps for the buffer and its pin, and the tap's wire to the buffer as
+# an RC line on M5. A pin that still lands late tries again with the error it
+# saw added, for up to three rounds.
 set units [$block getDbUnitsPerMicron]
+set target_ps [expr {$target * 1e12}]
 set tap_times {}
 foreach net [dict keys $taps] {
   set driver [::driver_iterm $net]
@@ -98,16 +140,13 @@ foreach net [dict keys $taps] {
     dict set tap_times $net [list [expr {$time * 1e12}] $dx $dy]
   }
 }
-set target_ps [expr {$target * 1e12}]
-set unsettled $sram_pins
+set unsettled [dict keys $buffers]
 set bias {}
-set tried {}
-set best_tap {}
 for {set round 1} {$round <= 3 && [llength $unsettled]} {incr round} {
   set used {}
-  foreach iterm $sram_pins {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set used [[$iterm getNet] getName] 1
+  dict for {iterm buffer} $buffers {
+    if {[[$buffer findITerm A] getNet] ne "NULL"} {
+      dict set used [[$buffer findITerm A] getNet] 1
     }
   }
   set predicted {}
@@ -118,14 +157,12 @@ for {set round 1} {$round <= 3 && [llength $unsettled]} {incr round} {
     set best_cost 1e30
     dict for {net place} $tap_times {
       lassign $place time dx dy
-      if {[dict exists $used [$net getName]] || [dict exists $tried $iterm [$net getName]]} {
+      if {[dict exists $used $net]} {
         continue
       }
       set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units)}]
-      # The new wire adds about 0.5 ps/um on M5 with the pin load, and a tap
-      # beyond the reach also costs routing.
-      set arrival [expr {$time + 0.5 * $distance + $pin_bias}]
-      set cost [expr {abs($arrival - $target_ps) + max(0.0, $distance - $sram_reach)}]
+      set arrival [expr {$time + 20.0 + 0.02 * $distance + 0.0017 * $distance * $distance + $pin_bias}]
+      set cost [expr {$arrival <= $target_ps ? $distance : 1e6 + $arrival}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $net
@@ -135,27 +172,19 @@ for {set round 1} {$round <= 3 && [llength $unsettled]} {incr round} {
     if {$best eq ""} {
       utl::error FLW 974 "No tap found for [[$iterm getInst] getName]."
     }
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $best
-    dict set used [$best getName] 1
-    dict set tried $iterm [$best getName] 1
+    ::sram_tap_connect [dict get $buffers $iterm] $best
+    dict set used $best 1
     dict set predicted $iterm $best_arrival
   }
-
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set still {}
   foreach iterm $unsettled {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set arrival [expr {[::tap_arrival $name] * 1e12}]
-    utl::info FLW 975 "Round $round: $name on [[$iterm getNet] getName] arrives [format %.1f [expr {$arrival - $register_mean * 1e12}]] ps from the register mean."
-    set error [expr {abs($arrival - $target_ps)}]
-    if {![dict exists $best_tap $iterm] || $error < [lindex [dict get $best_tap $iterm] 1]} {
-      dict set best_tap $iterm [list [$iterm getNet] $error]
-    }
-    if {$error > 15.0} {
+    utl::info FLW 975 [format "Tap round %d: %s on %s arrives %.1f ps from its target." \
+      $round $name [[[[dict get $buffers $iterm] findITerm A] getNet] getName] [expr {$arrival - $target_ps}]]
+    if {$arrival - $target_ps > 8.0} {
       dict set bias $iterm [expr {[dict exists $bias $iterm] ? [dict get $bias $iterm] : 0.0} + $arrival - [dict get $predicted $iterm]]
       lappend still $iterm
     }
@@ -163,13 +192,64 @@ for {set round 1} {$round <= 3 && [llength $unsettled]} {incr round} {
   set unsettled $still
 }
 
-# Each pin keeps the best tap it tried.
-dict for {iterm entry} $best_tap {
-  set net [lindex $entry 0]
-  if {[$iterm getNet] ne $net} {
-    $iterm disconnect
-    $iterm connect $net
+# SRAM PADS
+# Padding buffers in front of each SRAM buffer bring its pin to the target
+# within about half a pad, as at the trunk taps.
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set pad_delay 17.0
+set pads {}
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set changed 0
+  dict for {iterm buffer} $buffers {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set error [expr {[::tap_arrival $name] * 1e12 - $target_ps}]
+    utl::info FLW 975 [format "Pad round %d: %s arrives %.1f ps from its target." $round $name $error]
+    set count [expr {int(round(-$error / $pad_delay))}]
+    set own [expr {[dict exists $pads $iterm] ? [dict get $pads $iterm] : {}}]
+    while {$count < 0 && [llength $own]} {
+      set pad [lindex $own end]
+      set own [lrange $own 0 end-1]
+      set in_net [[$pad findITerm A] getNet]
+      set out_net [[$pad findITerm Y] getNet]
+      foreach term [$out_net getITerms] {
+        if {![$term isOutputSignal]} {
+          set load $term
+        }
+      }
+      $load disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $out_net
+      $load connect $in_net
+      incr count
+      incr changed
+    }
+    for {} {$count > 0} {incr count -1} {
+      set input [$buffer findITerm A]
+      set pad [odb::dbInst_create $block $pad_master "[$buffer getName]_pad[llength $own]"]
+      set net [odb::dbNet_create $block "[$buffer getName]_pad[llength $own]_net"]
+      $net setSigType CLOCK
+      [$pad findITerm A] connect [$input getNet]
+      [$pad findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      lassign [$buffer getLocation] x y
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      lappend own $pad
+      incr changed
+    }
+    dict set pads $iterm $own
   }
-  utl::info FLW 976 "[[$iterm getInst] getName] clock on [$net getName], [format %.1f [lindex $entry 1]] ps from its target."
+  if {$changed == 0} {
+    break
+  }
 }
 estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {iterm buffer} $buffers {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set error [expr {[::tap_arrival $name] * 1e12 - $target_ps}]
+  utl::info FLW 976 [format "%s clock %.1f ps from its target, %d pads." [[$iterm getInst] getName] $error [llength [dict get $pads $iterm]]]
+}
