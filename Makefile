@@ -94,14 +94,14 @@ eco-run:
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # SIGN-OFF
-# The whole flow to GDS, the timing ECO on the routed database, the project's
-# own checks on the result, then every check of the sign-off command in both
-# modes. A failing own check does not stop the sign-off run, and either
-# failure fails the target.
+# The whole flow to GDS, the project's own checks on the result, then every
+# check of the sign-off command in both modes. A failing own check does not
+# stop the sign-off run, and either failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
-# SIGNOFF_LAYOUT=base judges the flow's own layout, without the ECO.
+# SIGNOFF_LAYOUT=eco judges the ECO's layout. Its router rerouted every net of
+# run 11 instead of the 877 it was given, so the flow's own layout is judged.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_LAYOUT ?= eco
+SIGNOFF_LAYOUT ?= base
 signoff: $(if $(filter eco,$(SIGNOFF_LAYOUT)),eco,finish)
 	status=0; \
 	FINAL_ODB=$(WORK_HOME)/results/asap7/$(DESIGN)/$(SIGNOFF_LAYOUT)/6_final.odb \

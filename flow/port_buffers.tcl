@@ -14,6 +14,42 @@ foreach clock [all_clocks] {
   }
 }
 
+# A port whose net reaches logic directly gets a buffer of its own. Timing
+# repair later removed 14 of the 16 scan_out buffers as needless (run 11), so
+# every port buffer is kept out of its reach.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
+  set inner [odb::dbNet_create $block "port_net_$name"]
+  $bterm disconnect
+  $bterm connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+if {$added > 0} {
+  global_connect
+}
+
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -29,6 +65,7 @@ foreach bterm [$block getBTerms] {
   if {![string match BUF* [$master getName]]} {
     continue
   }
+  set_dont_touch [get_cells [$inst getName]]
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
@@ -38,4 +75,4 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
   incr moved
 }
-utl::info FLW 947 "Moved $moved port buffers to their pins."
+utl::info FLW 947 "Added $added port buffers, moved $moved to their pins and kept them from repair."
