@@ -163,3 +163,30 @@ where a row says after the tree.
      - 33,624 after iteration 0
      - 18,335.9 (128,828 cells) final
      - run10_first_signoff.rst
+   * - mutants 04
+     - signoff bench, coverage, mutants on c442e92 with the reset tests completed
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants04.rst
+   * - 11
+     - whole run from a clean checkout of 6d28d1a, routed to the end; ECO routing stopped, sign-off on the flow's layout
+     - +46.6 placed, +2.5 after the tree, +1.1 after global-route repair, -3.4 at sign-off
+     - 0 placed, -3.4 at sign-off
+     - +7.0 after the tree (3,383 hold buffers), +6.6 after global-route repair, -4.5 at sign-off (3 endpoints)
+     - none (1,183,871 um)
+     - 0 after 7 iterations (62 min); signoff drc and lvs pass
+     - 18,433.9 (129,817 cells) final
+     - run11_routed_signoff.rst
+   * - 11 tree trial
+     - run 11's placement with the designed clock trunk, through global-route repair
+     - +1.5 after the tree, +1.7 after global-route repair
+     - 0
+     - +0.8 after the tree (2,187 hold buffers), +3.4 after global-route repair
+     - none
+     - not routed (two attempts stopped by the kernel for memory)
+     -
+     - run11_routed_signoff.rst

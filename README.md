@@ -8,50 +8,82 @@ sums each track's embeddings and classifies the track when it leaves the belt.
 Its 64-bit records join a chain that runs through six abutted instances. The
 core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
-![Routed layout of run 10, M2 to M7 from the final GDS](runs/final_run10.png)
+![Standard cells of run 11 coloured by unit, SRAM macros outlined (make layout-png-units)](runs/units_run11.png)
 
 The block is **not signed off**. The RTL is frozen (doc/spec.rst, Floorplan).
-Run 10 is the first whole `make signoff` from a clean checkout to GDS and
-through every check in both modes (2 hours 49 minutes at 8 threads). Detailed
-routing stops after its first iteration so that the run fits in one session,
-so routing, drc and lvs are open with the router's violations. Setup, hold,
-clock slew and most DRC markers gather around the 96 clock gates of u_csr's
-requant registers. The open items and their figures are in `signoff/pending`
-and `runs/run10_first_signoff.rst`.
+The figures below come from run 11, a whole `make signoff` on a clean checkout
+of commit 6d28d1a, unless a row names another run. Run 11 is the first run
+routed to the end: detailed routing left no violation, and sign-off passes
+routing, drc, lvs, clocks, rtl and every other check except two. Setup misses
+by 3.4 ps on one clock-gate enable and hold by 4.5 ps on three scan links, and
+15 clock-gate SE pins and 14 scan_out ports break the electrical rules. The
+own clock-tree check also misses its insertion and skew limits. The open
+items are in `signoff/pending`, and the run is recorded in
+`runs/run11_routed_signoff.rst` with its routed picture
+`runs/final_run11.png`.
 
-Since run 10 the flow clones a clock gate whose registers are spread over more
-than 60 um, and takes the tree's double-spacing rule off the nets behind the
-gates. On run 10's placement this cut the routed clock skew from 257.4 to
-112.6 ps and setup from -220.8 to -27.2 ps, and the first routing iteration
-from 37 to 17 minutes. No whole sign-off run has used these changes yet.
+Since run 11 the flow builds the top of the clock tree from an insertion
+budget, buffers every port at its pin, and repairs on the global routes with
+margins for what routing takes. On run 11's placement the new tree met the
+own check's limits (243.3 to 320.2 ps, skew 76.9 ps) after the tree stage. No
+whole run has used these changes yet.
+
+## Status
+
+Closed in run 11: detailed routing (0 violations), drc, lvs, routing, antenna,
+clocks (clock-pin slew and port skew), rtl (every register partnered after
+synthesis kept one flop per array element), equiv, gatesim, crossings,
+structure, macros, grid, power, ir, corners and parasitics, and the own scan,
+four-state, reset-alignment, SLVT, floorplan and feed-point checks. The views
+abut (66 chain pairs on their partners).
+
+Open: setup and hold by a few picoseconds, the electrical rules on SE pins
+and scan_out ports, the own clock-tree limits, the Liberty check on outputs
+whose wire the views leave out, and the timing ECO, whose router rerouted
+every net. Each has its row in `signoff/pending` and its attempts in the run
+records.
+
+Known weaknesses:
+
+- The bench takes 183 s in all (run 11), against the 40 s aimed at when it
+  was planned. Two runs (tracks, saturate) need over a million cycles each.
+- Four mutants survive the mutant check. Each is shown equivalent in
+  runs/mutants04.rst, since none changes an output.
+- The Liberty views are nominal: write_timing_model leaves the block's OCV
+  derates out, and the chip applies its own (doc/integration.rst).
+- Timing of paths through the SRAMs rests on their typical views.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass on the layout (11 of them failed only on a stale pending row), 8 open | run 10, `make signoff` on b71b003 |
-| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +23.1 ps (TNS 0) | run 10 |
-| setup at sign-off, SS, func | no violation | -220.8 ps, 111 of 37,967 endpoints, TNS -10.34 ns | run 10 |
-| hold at sign-off, FF | no violation | -128.1 ps, 602 endpoints | run 10 |
-| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 (15 blobs) | run 10, signoff bench |
-| starting utilization | 53% | 52.98% | run 06 |
-| core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 06 |
-| cells, synthesized | about 50,000 planned | 124,114 (the specification corrects the plan) | run 10 |
-| SLVT share of cells | at most 28% | 15.8% of 129,044 cells, final | run 10, own script |
-| clock insertion delay at SS, core_clk | at most 350 ps | 479.7 ps after the tree, 571.7 ps routed (not met) | run 10, own script |
-| clock skew, core_clk, registers | at most 80 ps | 126.7 ps after the tree, 257.4 ps routed (not met) | run 10, own script |
-| fab_clk insertion, skew | 350 ps, 80 ps | 96.6 ps, 7.0 ps routed | run 10, own script |
-| scan chains | 16, no clock mixing, shift intact | 16 chains ordered by leaf clock net, `make scan-sim` passes on the final layout | run 10 |
-| no unknown control output after reset (four-state) | none | `make xcheck` passes | run 10 |
-| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 10 |
-| gate-level simulation | every bench run passes | passes on the synthesized and final netlists | run 10, signoff gatesim |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, 4 survivors listed in the record | bench short, signoff on a3f5c73 |
-| coverage, lines and branches | 90% | passed | run 10 |
-| bench time, all runs | 40 s aimed at | 156 s (not met) | run 10, signoff bench |
-| global route | no overflow | no overflow after a second round, 1,211,702 um, no antenna violation | run 10 |
-| detailed route, DRC, LVS | clean | 37,671 router violations after iteration 0; 621 DRC markers on 120 of 600 windows; 1,756 shorts | run 10 |
-| antenna, static IR drop, power | as the limits | pass; power 73.1 mW | run 10 |
-| timing ECO on the routed database | last violations fixed | repair ran on the trial layout (setup -27.2 to +2.8 ps, hold to the 10 ps margin with 15 buffers); its routing stopped with DRT-1231 on an untouched pin | run 10 record, ECO trial |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical open; drc, lvs, routing, clocks and rtl pass and only their stale pending rows failed | run 11 |
+| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +46.6 ps (TNS 0) | run 11 |
+| setup at sign-off, SS, func | no violation | -3.4 ps, 1 of 38,113 endpoints | run 11 |
+| hold at sign-off, FF | no violation | -4.5 ps, 3 endpoints, -8.6 ps in all | run 11 |
+| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 | run 11, signoff bench |
+| die area | at most 58,331 um2 | 58,330.4 um2 (294.732 x 197.910 um), outline frozen with the RTL | run 11 |
+| starting utilization | 53% | 53.04% of the frozen outline | run 11 |
+| core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 11 |
+| cells, synthesized | about 50,000 planned | 124,613 (the specification corrects the plan) | run 11 |
+| SLVT share of cells | at most 28% | 16.5% of 129,817 cells, final | run 11, own script |
+| clock insertion delay at SS, core_clk | at most 350 ps | 429.2 ps after the tree, 402.4 ps routed (not met); 320.2 ps after the designed tree on the same placement | run 11, own script; tree trial |
+| clock skew, core_clk, registers | at most 80 ps | 95.2 ps after the tree, 99.3 ps routed (not met); 76.9 ps after the designed tree | run 11, own script; tree trial |
+| fab_clk insertion, skew | 350 ps, 80 ps | 81.8 ps, 5.7 ps routed | run 11, own script |
+| clock-pin slew at TT, port register skew | 60 ps, 47.15 ps | pass | run 11, signoff clocks |
+| scan chains | 16, no clock mixing, shift intact | chains start and end at their ports, `make scan-sim` passes on the final layout | run 11 |
+| no unknown control output after reset (four-state) | none | `make xcheck` passes | run 11 |
+| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 11 |
+| gate-level simulation | every bench run passes | passes on the synthesized and final netlists | run 11, signoff gatesim |
+| RTL against netlist, register by register | every register | pass | run 11, signoff rtl |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; the 4 survivors are shown equivalent | mutants 04 |
+| coverage, lines and branches | 90% | pass | run 11 |
+| global route | no overflow | none, 1,183,871 um | run 11 |
+| detailed route | no violation | 0 after 7 iterations, 62 min at 8 threads, peak 43.2 GB | run 11 |
+| DRC, LVS, antenna | clean | pass | run 11 |
+| power, static IR drop | as the limits | pass; power 73.6 mW, IR drop 18.8 mV on VDD and 20.7 mV on VSS (2.68% and 2.96%) against 3% | run 11 |
+| hand-off views | Liberty arcs within 10 ps, chain pins abutted at zero offset | abutment passes (66 pairs); Liberty misses on 52 of 1,547 arcs at SS (worst 92.1 ps), all on outputs driven from far inside | run 11 layout, own scripts |
+| timing ECO on the routed database | last violations fixed | repair fixed setup and hold on run 11 (1 resize, 434 hold buffers, 7 slew buffers), but its router rerouted every net and was stopped at 45.5 GB | run 11 |
 
 ## Layout of the repository
 
@@ -71,19 +103,23 @@ from 37 to 17 minutes. No whole sign-off run has used these changes yet.
 ## Tools
 
 The build needs OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`)
-with OpenROAD and Yosys, Verilator 5, Icarus Verilog, Python 3 and KLayout. The sign-off tool
-`signoff` is required: only its SIGNOFF PASS counts as signed off.
+with OpenROAD and Yosys, Verilator 5, Icarus Verilog, Python 3 and KLayout.
+Routing runs under jemalloc (Debian package `libjemalloc2`), which returns the
+detailed router's memory between iterations. The sign-off tool `signoff` is
+required: only its SIGNOFF PASS counts as signed off.
 
 ## Commands
 
 | command | what it does |
 |---|---|
 | `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and the four-state check beside synthesis through placement, then the flow checks, `signoff run --early`, the floorplan, feed-point, SLVT and reset-alignment checks and the scan shift simulation, each with its fault case |
-| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`), as the `eco` variant with its own final report and GDS; its routing has not yet finished |
-| `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`) and `signoff run` with every check in both modes; `SIGNOFF_LAYOUT=eco` judges the ECO's layout, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; run 10 ran it to its end |
-| `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
+| `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`, the views and their Liberty and abutment checks among them) and `signoff run` with every check in both modes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`, `flow/eco_route.tcl`) as the `eco` variant; `make signoff SIGNOFF_LAYOUT=eco` judges its layout. Its router rerouted every net in run 11, so it is not part of the sign-off run |
+| `make views` | the hand-off views of `FINAL_ODB` in `build/views`: GDS, LEF abstract, database, netlist, SPEF and Liberty at SS, TT and FF, SDC for func and shift |
+| `make liberty-check`, `make abutment-check` | each Liberty view's port arcs against the block's own timing within 10 ps, and two abstracts abutted at the die width with every chain pin on its partner; each has a `-fault` target that must see it fail |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow up to each stage, in `build/flow`; each stage saves its database and restarts from the last one |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
-| `make layout-png`, `make layout-png-final` | the layout picture of the placed database, and of the final GDS |
+| `make layout-png`, `make layout-png-final`, `make layout-png-units` | the layout picture of the placed database, of the final GDS, and of the cells coloured by unit |
 | `make clock-tree`, `make vt-share`, `make scan-sim`, `make xcheck`, `make reset-align`, `make power-sources` | the own checks one at a time; each has a `-fault` target that must see it fail |
 
 `build/` is not committed.
