@@ -17,13 +17,15 @@ block = db.getChip().getBlock()
 # LVT AND SLVT CELLS
 lvt = re.compile(r"^(?!FILLER|DECAP|TAPCELL)(\w+)_ASAP7_75t_L$")
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
-candidates = [inst for inst in cells if lvt.match(inst.getMaster().getName())]
+lvt_cells = [inst for inst in cells if lvt.match(inst.getMaster().getName())]
+candidates = [inst for inst in lvt_cells if not inst.isDoNotTouch()]
 slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL"))
-counted = slvt + len(candidates)
+counted = slvt + len(lvt_cells)
 
 # SWAP IN NAME ORDER
 # Masters are swapped for their SLVT twins of the same footprint until the
-# SLVT count passes the share asked for.
+# SLVT count passes the share asked for. The port buffers are dont_touch,
+# and odb refuses to swap them.
 swapped = 0
 for inst in sorted(candidates, key=lambda inst: inst.getName()):
     if 100.0 * (slvt + swapped) / counted > args.share:

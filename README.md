@@ -30,8 +30,9 @@ whole run has used these changes yet.
 
 ## Status
 
-Closed in run 11: detailed routing (0 violations), drc, lvs, routing, antenna,
-clocks (clock-pin slew and port skew), rtl (every register partnered after
+Closed in run 11: detailed routing (0 violations, no antenna violation in the
+router's own check, since the kit gives sign-off no antenna rules), drc, lvs,
+routing, clocks (clock-pin slew and port skew), rtl (every register partnered after
 synthesis kept one flop per array element), equiv, gatesim, crossings,
 structure, macros, grid, power, ir, corners and parasitics, and the own scan,
 four-state, reset-alignment, SLVT, floorplan and feed-point checks. The views
@@ -80,7 +81,7 @@ Known weaknesses:
 | coverage, lines and branches | 90% | pass | run 11 |
 | global route | no overflow | none, 1,183,871 um | run 11 |
 | detailed route | no violation | 0 after 7 iterations, 62 min at 8 threads, peak 43.2 GB | run 11 |
-| DRC, LVS, antenna | clean | pass | run 11 |
+| DRC, LVS, antenna | clean | drc and lvs pass; the router's antenna check finds none (sign-off has no antenna rules for the kit) | run 11 |
 | power, static IR drop | as the limits | pass; power 73.6 mW, IR drop 18.8 mV on VDD and 20.7 mV on VSS (2.68% and 2.96%) against 3% | run 11 |
 | hand-off views | Liberty arcs within 10 ps, chain pins abutted at zero offset | abutment passes (66 pairs); Liberty misses on 52 of 1,547 arcs at SS (worst 92.1 ps), all on outputs driven from far inside | run 11 layout, own scripts |
 | timing ECO on the routed database | last violations fixed | repair fixed setup and hold on run 11 (1 resize, 434 hold buffers, 7 slew buffers), but its router rerouted every net and was stopped at 45.5 GB | run 11 |
