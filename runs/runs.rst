@@ -187,6 +187,6 @@ where a row says after the tree.
      - 0
      - +0.8 after the tree (2,187 hold buffers), +3.4 after global-route repair
      - none
-     - not routed (two attempts stopped by the kernel for memory)
+     - 86 after 12 iterations, stopped for time (two earlier attempts stopped by the kernel for memory)
      -
      - run11_routed_signoff.rst
