@@ -171,7 +171,7 @@ run 11's placement in build/t12, through the tree stage and global-route
 repair. Two attempts to route it beside other runs were stopped by the kernel
 for memory. A third, under jemalloc at 8 threads, left 35,598 violations
 after iteration 0, then 3,747, 2,223, 217, 147, 126, 116, 108, 102, 98, 86
-and 86, and was stopped in its twelfth iteration to end the session, so no
+and 86, and was stopped in its twelfth iteration for time, so no
 routed clock figure exists for this tree. Run 11 had 31 after iteration 3
 and 0 after 7; the violations left here were not read. The router held 4.2 GB
 between iterations and peaked at 37.9 GB.
