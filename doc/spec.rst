@@ -905,7 +905,9 @@ builder's near ahb_slave.
 * Every gate is an ICGx5 and stands in the middle of its registers. A gate
   with more than 32 registers, or whose registers span more than 60 um, is
   split into copies, so that each gate drives one level of leaf buffers.
-* The trunk nets carry a rule of double width and spacing. The tree is timed
+* The trunk nets carry a rule of double spacing at minimum width. With double
+  width the router left Rect Only violations at the trunk's M5 joints, since
+  M2 to M7 take rectangles only. The tree is timed
   with its wires on M5. Global routing does not yet keep the clock nets on
   M5 and above.
 

@@ -211,9 +211,11 @@ set count [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] $
 utl::info FLW 934 "Clock trunk from [$clock_port getName]: $count buffers, [llength $::trunk_taps] taps."
 
 # TRUNK RULE
-# Double width and spacing on the trunk nets. The tap nets are the roots of
-# the builder's trees and get its rule.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Double spacing on the trunk nets. The tap nets are the roots of the
+# builder's trees and get its rule. Double width left 81 of 86 router
+# violations on the trunk's M5 joints after 12 iterations (Rect Only, since
+# M2 to M7 take rectangles only), so the width stays at the minimum.
+create_ndr -name clock_trunk -spacing {*2}
 set tap_nets [lmap tap $::trunk_taps {lindex $tap 0}]
 foreach net $::trunk_nets {
   if {$net ni $tap_nets} {
