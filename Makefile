@@ -61,16 +61,14 @@ finish: route
 	$(ORFS) finish
 
 # TIMING ECO
-# Repair on the routed database with extracted parasitics, written as the
-# fill stage of the eco variant, whose final report and GDS the flow then makes.
+# Threshold-voltage swaps on the routed database with extracted parasitics,
+# written as the fill stage of the eco variant, whose final report and GDS the
+# flow then makes. A swap keeps every pin and wire, so nothing is rerouted.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
-ECO_LOGS    = $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
 
 eco: finish
 	@if [ -f $(ECO_RESULTS)/6_final.odb ] && [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_final.odb ] \
-		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco.tcl ] \
-		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco_route.tcl ] \
-		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco_unblock.tcl ]; then \
+		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco.tcl ]; then \
 		echo "eco: $(ECO_RESULTS)/6_final.odb is newer than its inputs"; \
 	else \
 		$(MAKE) --no-print-directory eco-run; \
@@ -81,16 +79,6 @@ eco-run:
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
-	@for attempt in 1 2 3 4; do \
-		log=$(ECO_LOGS)/5_eco_route_$$attempt.log; \
-		if LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-			RUN_LOG_NAME_STEM=5_eco_route_$$attempt; then exit 0; fi; \
-		grep -o 'Pin .* does not have access point' $$log | sed 's/^Pin //; s/ does not.*//' \
-			> $(ECO_RESULTS)/blocked_pins.txt; \
-		if [ ! -s $(ECO_RESULTS)/blocked_pins.txt ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
-		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_unblock.tcl \
-			ECO_BLOCKED_PINS=$(ECO_RESULTS)/blocked_pins.txt RUN_LOG_NAME_STEM=5_eco_unblock_$$attempt || exit 1; \
-	done
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # SIGN-OFF
@@ -98,10 +86,9 @@ eco-run:
 # check of the sign-off command in both modes. A failing own check does not
 # stop the sign-off run, and either failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
-# SIGNOFF_LAYOUT=eco judges the ECO's layout. Its router rerouted every net of
-# run 11 instead of the 877 it was given, so the flow's own layout is judged.
+# SIGNOFF_LAYOUT=base judges the flow's own layout, without the ECO.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_LAYOUT ?= base
+SIGNOFF_LAYOUT ?= eco
 signoff: $(if $(filter eco,$(SIGNOFF_LAYOUT)),eco,finish)
 	status=0; \
 	FINAL_ODB=$(WORK_HOME)/results/asap7/$(DESIGN)/$(SIGNOFF_LAYOUT)/6_final.odb \

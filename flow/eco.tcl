@@ -1,100 +1,182 @@
-# Timing ECO on the routed database: repair with extracted parasitics, then
-# reroute only the nets whose pins were added, resized or moved.
+# Timing ECO on the routed database by threshold-voltage swaps alone. The L
+# and SL cells of the kit differ only in their implant layers, so a swap keeps
+# every pin and wire, and the routed layout stays as detailed routing left it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-# EXTRACTION
+# PARASITICS
+# One set of RC rules serves both corners, and each corner reads it for
+# itself, since a single read left the fast corner's hold 6 ps off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_in.spef
-# The kit has one set of RC rules, so one SPEF serves every corner.
-read_spef $::env(RESULTS_DIR)/5_eco_in.spef
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-
-# PLACEMENT BEFORE REPAIR
-set before {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
 }
 
-# REPAIR
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 5 -cap_margin 5 -verbose
-utl::info FLW 982 "Slew and capacitance violations after design repair: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]."
-repair_timing_helper -setup
-repair_timing_helper -hold
+# TARGETS
+# Sign-off read run 11's layout 4.5 ps worse in setup than the flow's last
+# estimate, so the swaps aim a few picoseconds past zero. Slacks in ps.
+set setup_target 3
+set hold_target 5
+set hold_keep_setup 20
+set pass_limit 8
 
-# HOLD MISSES LEFT BY REPAIR
-# Repair after the tree of run 07 stopped with RSZ-0064 at -29.9 ps on 300 scan
-# inputs, where it found no move for thousands of iterations. Each endpoint
-# still short of the margin gets a series of BUFx2 cells at its pin, about
-# 9 ps each at FF, enough to cover its slack and the margin.
-set hold_step 9e-12
-set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
-set added 0
-set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
-  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-foreach path_end $ends {
-  set pin [$path_end pin]
-  set count [expr {int(ceil(($hold_margin - [$path_end slack]) / $hold_step))}]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
-      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-    incr added
+proc eco_report {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  utl::info FLW 980 [format "%s: setup %.1f ps, hold %.1f ps, slew %d, capacitance %d." $label \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# The master of the same cell in another threshold flavour, or nothing.
+proc vt_twin {master flavour} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} [$master getName] -> stem]} {
+    return ""
   }
-}
-utl::info FLW 981 "ECO hold: $added buffers at [llength $ends] endpoints left by repair."
-
-# Cells that repair left as they were are locked while the legalizer runs, so
-# that only new and resized cells move, and are set back to placed after it.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} {
-    continue
+  set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_$flavour]
+  if {$twin eq "NULL" || $twin eq $master} {
+    return ""
   }
-  if {[lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
   }
+  return $twin
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
 
-# REROUTE
-# The router keeps every wire it finds, so the wires of each net on a changed
-# cell are removed and routed again from the incremental guides.
-set changed {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
+proc flavour {inst} {
+  regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> flavour
+  return $flavour
+}
+
+# Names of the cells that drive data along a path, after its launching
+# register: no register, clock gate, clock net or kept cell. The path lists
+# its pins from the end, with the launching clock's tree at its start.
+proc path_cells {path_end} {
+  set pins [lreverse [[$path_end path] pins]]
+  set start 0
+  foreach pin $pins index [lsearch -all $pins *] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$pin is_driver] && $iterm ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+      set start [expr {$index + 1}]
+      break
     }
   }
+  set cells {}
+  foreach pin [lrange $pins $start end] {
+    if {[$pin is_hierarchical] || ![$pin is_driver]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[$inst getName] ni $cells} {
+      lappend cells [$inst getName]
+    }
+  }
+  return $cells
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# The cells of every path short of a target, read before any swap, since a
+# swap frees the timer's paths.
+proc short_path_cells {delay target} {
+  set ends [find_timing_paths -path_delay $delay -slack_max $target \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set paths [lmap path_end $ends {path_cells $path_end}]
+  return [list [llength $ends] $paths]
+}
+
+eco_report "Before the ECO"
+set swaps {}
+
+# SETUP
+# Each path short of the target gets every L cell on it in SL.
+for {set pass 0} {$pass < $pass_limit} {incr pass} {
+  lassign [short_path_cells max $setup_target] ends paths
+  set count 0
+  foreach name [lsort -unique [concat {*}$paths]] {
+    set inst [$block findInst $name]
+    if {[flavour $inst] ne "L"} {
+      continue
+    }
+    set twin [vt_twin [$inst getMaster] SL]
+    if {$twin ne ""} {
+      $inst swapMaster $twin
+      lappend swaps [list $name L SL setup]
+      incr count
+    }
+  }
+  utl::info FLW 981 "Setup pass $pass: $ends endpoints, $count cells to SL."
+  if {$count == 0} {
+    break
   }
 }
-utl::info FLW 980 "ECO rerouting [dict size $changed] nets."
+eco_report "After the setup swaps"
 
-# The router runs in a session of its own (flow/eco_route.tcl). Beside the
-# timer, the parasitics and the resizer, it went past the machine's 47 GB.
-orfs_write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_eco_repaired.sdc
+# HOLD
+# Each path short of the hold target gets its SL cells back in L, one at a
+# time from the capture end, where the cell's setup slack stays 20 ps past the
+# target. A swap that breaks setup is taken back.
+for {set pass 0} {$pass < $pass_limit} {incr pass} {
+  lassign [short_path_cells min $hold_target] ends paths
+  set count 0
+  foreach cells $paths {
+    foreach name [lreverse $cells] {
+      set inst [$block findInst $name]
+      if {[flavour $inst] ne "SL"} {
+        continue
+      }
+      set twin [vt_twin [$inst getMaster] L]
+      if {$twin eq ""} {
+        continue
+      }
+      set pin [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[get_property $pin slack_max] < $setup_target + $hold_keep_setup} {
+        continue
+      }
+      set original [$inst getMaster]
+      $inst swapMaster $twin
+      if {[get_property $pin slack_max] < $setup_target} {
+        $inst swapMaster $original
+        continue
+      }
+      lappend swaps [list $name SL L hold]
+      incr count
+    }
+  }
+  utl::info FLW 982 "Hold pass $pass: $ends endpoints, $count cells to L."
+  if {$count == 0} {
+    break
+  }
+}
+eco_report "After the hold swaps"
+
+# RECORD
+set record [open $::env(REPORTS_DIR)/5_eco_swaps.rpt w]
+foreach swap $swaps {
+  puts $record [join $swap "\t"]
+}
+close $record
+utl::info FLW 983 "ECO: [llength $swaps] swaps, listed in 5_eco_swaps.rpt."
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

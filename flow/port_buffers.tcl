@@ -16,7 +16,9 @@ foreach clock [all_clocks] {
 
 # A port whose net reaches logic directly gets a buffer of its own. Timing
 # repair later removed 14 of the 16 scan_out buffers as needless (run 11), so
-# every port buffer is kept out of its reach.
+# the output buffers are kept out of its reach. The input buffers stay free:
+# hold repair after the tree stopped with RSZ-3009 on scan_in[9], whose only
+# load was a kept buffer (first try of run 12).
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set added 0
 foreach bterm [$block getBTerms] {
@@ -65,7 +67,9 @@ foreach bterm [$block getBTerms] {
   if {![string match BUF* [$master getName]]} {
     continue
   }
-  set_dont_touch [get_cells [$inst getName]]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
@@ -75,4 +79,4 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
   incr moved
 }
-utl::info FLW 947 "Added $added port buffers, moved $moved to their pins and kept them from repair."
+utl::info FLW 947 "Added $added port buffers, moved $moved to their pins, and kept the output buffers from repair."
