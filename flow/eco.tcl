@@ -127,45 +127,28 @@ for {set pass 0} {$pass < $pass_limit} {incr pass} {
 eco_report "After the setup swaps"
 
 # HOLD
-# Each path short of the hold target gets its SL cells back in L, one at a
-# time from the capture end, where the cell's setup slack stays 20 ps past the
-# target. A swap that breaks setup is taken back.
-for {set pass 0} {$pass < $pass_limit} {incr pass} {
-  lassign [short_path_cells min $hold_target] ends paths
-  set count 0
-  foreach cells $paths {
-    foreach name [lreverse $cells] {
-      set inst [$block findInst $name]
-      if {[flavour $inst] ne "SL"} {
-        continue
-      }
-      set twin [vt_twin [$inst getMaster] L]
-      if {$twin eq ""} {
-        continue
-      }
-      set pin [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
-      if {$pin eq ""} {
-        continue
-      }
-      if {[get_property $pin slack_max] < $setup_target + $hold_keep_setup} {
-        continue
-      }
-      set original [$inst getMaster]
-      $inst swapMaster $twin
-      if {[get_property $pin slack_max] < $setup_target} {
-        $inst swapMaster $original
-        continue
-      }
-      lappend swaps [list $name SL L hold]
-      incr count
-    }
+# Each path short of the hold target gets its SL cells back in L where the
+# cell's setup slack is 20 ps past the target. The candidates are all chosen
+# before the first swap, in one pass, because after hold swaps the timer read
+# setup 413 ps worse than a new session on the same database (run 11's
+# layout), and the final report times the result afresh.
+lassign [short_path_cells min $hold_target] ends paths
+set chosen {}
+foreach name [lsort -unique [concat {*}$paths]] {
+  set inst [$block findInst $name]
+  if {[flavour $inst] ne "SL" || [vt_twin [$inst getMaster] L] eq ""} {
+    continue
   }
-  utl::info FLW 982 "Hold pass $pass: $ends endpoints, $count cells to L."
-  if {$count == 0} {
-    break
+  set pin [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+  if {$pin ne "" && [get_property $pin slack_max] >= $setup_target + $hold_keep_setup} {
+    lappend chosen $inst
   }
 }
-eco_report "After the hold swaps"
+foreach inst $chosen {
+  $inst swapMaster [vt_twin [$inst getMaster] L]
+  lappend swaps [list [$inst getName] SL L hold]
+}
+utl::info FLW 982 "Hold: $ends endpoints, [llength $chosen] cells to L."
 
 # RECORD
 set record [open $::env(REPORTS_DIR)/5_eco_swaps.rpt w]
@@ -174,9 +157,6 @@ foreach swap $swaps {
 }
 close $record
 utl::info FLW 983 "ECO: [llength $swaps] swaps, listed in 5_eco_swaps.rpt."
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
