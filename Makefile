@@ -63,12 +63,14 @@ finish: route
 # TIMING ECO
 # Threshold-voltage swaps on the routed database with extracted parasitics,
 # written as the fill stage of the eco variant, whose final report and GDS the
-# flow then makes. A swap keeps every pin and wire, so nothing is rerouted.
+# flow then makes. A swap keeps every pin and wire. Where hold is missed, the
+# ECO adds buffers and the block is routed again under jemalloc.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 
 eco: finish
 	@if [ -f $(ECO_RESULTS)/6_final.odb ] && [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_final.odb ] \
-		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco.tcl ]; then \
+		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco.tcl ] \
+		&& [ $(ECO_RESULTS)/6_final.odb -nt flow/eco_route.tcl ]; then \
 		echo "eco: $(ECO_RESULTS)/6_final.odb is newer than its inputs"; \
 	else \
 		$(MAKE) --no-print-directory eco-run; \
@@ -78,7 +80,13 @@ eco-run:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	rm -f $(ECO_RESULTS)/5_eco_reroute.odb $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	if [ -f $(ECO_RESULTS)/5_eco_reroute.odb ]; then \
+		LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+			RUN_LOG_NAME_STEM=5_eco_route; \
+	fi
+	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # SIGN-OFF

@@ -1,6 +1,8 @@
-# Timing ECO on the routed database by threshold-voltage swaps alone. The L
-# and SL cells of the kit differ only in their implant layers, so a swap keeps
-# every pin and wire, and the routed layout stays as detailed routing left it.
+# Timing ECO on the routed database. The L and SL cells of the kit differ only
+# in their implant layers, so a threshold-voltage swap keeps every pin and
+# wire. Setup is mended by swaps. Hold is mended by swaps where it is met
+# already, and by buffers where it is missed, which the router of
+# flow/eco_route.tcl then routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set_propagated_clock [all_clocks]
@@ -126,14 +128,20 @@ for {set pass 0} {$pass < $pass_limit} {incr pass} {
 }
 eco_report "After the setup swaps"
 
+set hold_missed [expr {[sta::worst_slack_cmd min] < 0}]
+
 # HOLD
 # Each path short of the hold target gets its SL cells back in L where the
 # cell's setup slack is 20 ps past the target. The candidates are all chosen
 # before the first swap, in one pass, because after hold swaps the timer read
 # setup 413 ps worse than a new session on the same database (run 11's
 # layout), and the final report times the result afresh.
-lassign [short_path_cells min $hold_target] ends paths
 set chosen {}
+set ends 0
+set paths {}
+if {!$hold_missed} {
+  lassign [short_path_cells min $hold_target] ends paths
+}
 foreach name [lsort -unique [concat {*}$paths]] {
   set inst [$block findInst $name]
   if {[flavour $inst] ne "SL" || [vt_twin [$inst getMaster] L] eq ""} {
@@ -150,6 +158,74 @@ foreach inst $chosen {
 }
 utl::info FLW 982 "Hold: $ends endpoints, [llength $chosen] cells to L."
 
+# HOLD BUFFERS
+# Repair buffers the endpoints that hold misses, and each endpoint that it
+# leaves gets a series of BUFx2 cells at its pin, about 9 ps each at FF. The
+# router reroutes every net that these change from its guide.
+if {$hold_missed} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -hold -setup_margin $setup_target -hold_margin $hold_target -verbose
+
+  set ends [find_timing_paths -path_delay min -slack_max $hold_target \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set short {}
+  foreach path_end $ends {
+    lappend short [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+  }
+  set added 0
+  foreach item $short {
+    lassign $item pin slack
+    set count [expr {int(ceil(($hold_target - $slack) / 9.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      incr added
+    }
+  }
+  utl::info FLW 984 "ECO hold: $added buffers at [llength $short] endpoints left by repair."
+
+  # Cells that repair left as they were are locked while the legalizer runs,
+  # so that only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} {
+      continue
+    }
+    if {[lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+
+  # The router keeps no old wire in place: given a routed net with a guide, it
+  # routed run 11's nets again over their old wires and stopped at 1.5 million
+  # violations. Every signal wire is therefore removed, and the router routes
+  # the whole block from the guides, as in the flow.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::info FLW 986 "ECO: wires of $cleared nets removed for rerouting."
+}
+
 # RECORD
 set record [open $::env(REPORTS_DIR)/5_eco_swaps.rpt w]
 foreach swap $swaps {
@@ -158,5 +234,12 @@ foreach swap $swaps {
 close $record
 utl::info FLW 983 "ECO: [llength $swaps] swaps, listed in 5_eco_swaps.rpt."
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The router runs in a session of its own, since beside the timer it went past
+# the machine's 47 GB.
+if {$hold_missed} {
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_reroute.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_eco_reroute.sdc
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}

@@ -19,6 +19,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 10 -max_passes 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

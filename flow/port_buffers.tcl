@@ -15,10 +15,11 @@ foreach clock [all_clocks] {
 }
 
 # A port whose net reaches logic directly gets a buffer of its own. Timing
-# repair later removed 14 of the 16 scan_out buffers as needless (run 11), so
-# the output buffers are kept out of its reach. The input buffers stay free:
-# hold repair after the tree stopped with RSZ-3009 on scan_in[9], whose only
-# load was a kept buffer (first try of run 12).
+# repair removed 14 of the 16 scan_out buffers as needless (run 11), so this
+# script runs again after the last repair, on the global routes. The buffers
+# are not kept from repair, because repair stops on a net whose loads are kept
+# (RSZ-3009 after the tree and RSZ-3006 on the global routes, run 12's first
+# tries).
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set added 0
 foreach bterm [$block getBTerms] {
@@ -67,9 +68,6 @@ foreach bterm [$block getBTerms] {
   if {![string match BUF* [$master getName]]} {
     continue
   }
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
@@ -79,4 +77,4 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
   incr moved
 }
-utl::info FLW 947 "Added $added port buffers, moved $moved to their pins, and kept the output buffers from repair."
+utl::info FLW 947 "Added $added port buffers and moved $moved to their pins."
