@@ -87,7 +87,8 @@ eco-run:
 			RUN_LOG_NAME_STEM=5_eco_route; \
 	fi
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # SIGN-OFF
 # The whole flow to GDS, the project's own checks on the result, then every

@@ -172,3 +172,53 @@ abutment-check-fault: $(VIEW_STEM).lef
 	grep -q '^CHECK abutment FAIL' $(VIEW_FAULT)/abutment_moved.log
 	grep -q '^problem chain_out_data\[17\] .* at y ' $(VIEW_FAULT)/abutment_moved.log
 	@echo "abutment check failed on the moved pin, as it must"
+
+# CLOCK INSERTION AT THE PORT REGISTERS
+# Each corner is timed in a session of its own with the flow's final SDC,
+# driving cells included. The tables are no hand-off view, so views leaves
+# them out.
+VIEW_FINAL_SDC = $(dir $(FINAL_ODB))6_final.sdc
+VIEW_INSERTION = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/insertion_$(corner).tsv)
+
+.PHONY: port-insertion port-insertion-fault
+
+# Arguments: corner, SPEF, SDC, table, log.
+port_insertion = $(call view_libs,$(1)) INSERTION_CORNER=$(1) INSERTION_DB=$(FINAL_ODB) \
+	INSERTION_SPEF=$(2) INSERTION_SDC=$(3) INSERTION_OUT=$(4) \
+	$(VIEW_OPENROAD) scripts/port_insertion.tcl > $(5) 2>&1
+
+define view_insertion_rule
+$(VIEWS_WORK)/insertion_$(1).tsv: $(VIEWS_WORK)/source $(FINAL_ODB) $(VIEW_STEM)_$(1).spef $(VIEW_FINAL_SDC) \
+		scripts/port_insertion.tcl scripts/read_view_libraries.tcl
+	rm -f $$@
+	$$(call port_insertion,$(1),$(VIEW_STEM)_$(1).spef,$(VIEW_FINAL_SDC),$$@,$(VIEWS_WORK)/insertion_$(1).log) || \
+		{ grep '^CHECK port_insertion' $(VIEWS_WORK)/insertion_$(1).log || \
+		echo "CHECK port_insertion FAIL $(1) no verdict, see $(VIEWS_WORK)/insertion_$(1).log"; exit 1; }
+	grep '^CHECK port_insertion PASS' $(VIEWS_WORK)/insertion_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_insertion_rule,$(corner))))
+
+port-insertion: $(VIEW_INSERTION)
+	@printf '%-6s %-17s %-9s %6s %8s %8s %8s\n' corner group clock pins min mean max
+	@awk -F'\t' 'FNR > 1 { printf "%-6s %-17s %-9s %6d %8.1f %8.1f %8.1f\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7 }' $^
+
+# The SS measurement must fail with a missing SPEF, with a SPEF that leaves
+# out one clock leaf net, and with the final SDC stripped of its clocks, where
+# every group is empty.
+port-insertion-fault: $(VIEW_STEM)_SS.spef $(VIEW_FINAL_SDC)
+	mkdir -p $(VIEW_FAULT)
+	cd $(VIEW_FAULT) && rm -f insertion_*
+	! $(call port_insertion,SS,$(VIEW_FAULT)/missing.spef,$(VIEW_FINAL_SDC),$(VIEW_FAULT)/insertion_missing.tsv,$(VIEW_FAULT)/insertion_missing.log)
+	grep '^CHECK port_insertion FAIL SS cannot read .*missing\.spef' $(VIEW_FAULT)/insertion_missing.log
+	$(PYTHON) tests/cases/clock/drop_spef_net.py $(VIEW_STEM)_SS.spef $(VIEW_FAULT)/insertion_dropped.spef \
+		--name-file $(VIEW_FAULT)/insertion_dropped_net.txt
+	! $(call port_insertion,SS,$(VIEW_FAULT)/insertion_dropped.spef,$(VIEW_FINAL_SDC),$(VIEW_FAULT)/insertion_dropped.tsv,$(VIEW_FAULT)/insertion_dropped.log)
+	grep '^CHECK port_insertion FAIL SS 1 driven nets without parasitics' $(VIEW_FAULT)/insertion_dropped.log
+	rm -f $(VIEW_FAULT)/insertion_dropped.spef
+	grep -E '^(set_driving_cell|set_load) ' $(VIEW_FINAL_SDC) > $(VIEW_FAULT)/insertion_no_clock.sdc
+	! grep -E 'create_clock|get_clocks' $(VIEW_FAULT)/insertion_no_clock.sdc
+	! $(call port_insertion,SS,$(VIEW_STEM)_SS.spef,$(VIEW_FAULT)/insertion_no_clock.sdc,$(VIEW_FAULT)/insertion_no_clock.tsv,$(VIEW_FAULT)/insertion_no_clock.log)
+	grep '^CHECK port_insertion FAIL SS west_end is empty' $(VIEW_FAULT)/insertion_no_clock.log
+	grep '^CHECK port_insertion FAIL SS fab_clk_all is empty' $(VIEW_FAULT)/insertion_no_clock.log
+	test ! -e $(VIEW_FAULT)/insertion_no_clock.tsv
+	@echo "port insertion failed on the missing SPEF, the dropped net and the SDC without clocks, as it must"
