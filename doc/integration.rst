@@ -173,61 +173,61 @@ Clock insertion
 
 A record crosses from the east end of one instance to the west end of the
 next, so the latency of the chain's port registers decides how well two
-neighbours balance. We measured it at SS, TT and FF on the final database of
-the run 10 trial (run 10's placement with the clock gates split and the
-double-spacing rule removed behind them) with its extracted SPEF. That layout
-is a trial. Its detailed routing stopped after one iteration with 33,624
-router violations, so these figures will move once routing completes.
+neighbours balance. ``make port-insertion`` measures it at SS, TT and FF on the
+routed database with its extracted SPEF, one corner a session. The figures
+below are from run 12's layout (the flow's own, routed to 0 violations).
 
-The figures come from OpenSTA in openroad, with the ASAP7 LVT and SLVT
-Liberty of each corner, the typical SRAM views at every corner, the flow's
-final SDC, propagated clocks and no OCV derate. They count from an ideal edge
-at the clock pin. The BUFx2 that the block's constraints put on every input
-adds 45.3 ps at SS, 26.9 ps at TT and 17.2 ps at FF to every figure on this
-layout, and the sign-off run and the project's clock check count it. This measurement has no
-make target.
+The measurement uses OpenSTA in openroad, with the ASAP7 LVT and SLVT Liberty
+of each corner, the typical SRAM views at every corner, the flow's final SDC,
+propagated clocks and no OCV derate. Every figure counts from an ideal edge at
+the clock pin and includes the BUFx2 that the block's constraints put on the
+pin, as the sign-off run and the project's clock check do. That buffer and the
+wire to the first trunk buffer take 7.6 ps at SS, 5.7 ps at TT and 4.5 ps at
+FF on core_clk, and 16.3, 11.9 and 9.2 ps on fab_clk.
 
 * The west end is the 132 registers that capture ``chain_in_valid`` and
   ``chain_in_data``, with the one that drives ``chain_in_ready`` among them.
 * The east end is the 71 registers that capture ``chain_out_ready``, with the
   65 that drive ``chain_out_valid`` and ``chain_out_data`` among them.
 
-.. list-table:: Clock insertion from the pin in ps, min to max (mean), run 10 trial
+.. list-table:: Clock insertion from the pin in ps, min to max (mean), run 12
    :header-rows: 1
 
    * - corner
      - west end
      - east end
-     - every core_clk register and SRAM (17,938)
+     - patch port registers (137)
+     - every core_clk register and SRAM (17,934)
      - fab_clk registers (97)
    * - SS
-     - 289.5 to 304.2 (294.2)
-     - 302.9 to 313.4 (308.0)
-     - 250.7 to 363.4 (307.8)
-     - 71.7 to 79.2 (75.0)
+     - 288.2 to 294.8 (293.5)
+     - 296.7 to 301.2 (299.6)
+     - 288.6 to 303.9 (292.5)
+     - 245.9 to 327.7 (300.4)
+     - 77.0 to 81.7 (79.0)
    * - TT
-     - 227.0 to 239.3 (231.8)
-     - 237.8 to 248.3 (243.0)
-     - 204.0 to 287.7 (242.4)
-     - 56.4 to 63.1 (59.3)
+     - 230.6 to 237.1 (235.7)
+     - 238.1 to 242.5 (241.0)
+     - 230.9 to 243.1 (234.3)
+     - 200.5 to 263.7 (240.9)
+     - 57.5 to 61.8 (59.3)
    * - FF
-     - 192.7 to 203.6 (197.8)
-     - 201.4 to 213.1 (207.2)
-     - 176.9 to 246.7 (206.6)
-     - 47.9 to 54.4 (50.7)
+     - 200.8 to 207.4 (206.0)
+     - 207.7 to 212.4 (210.9)
+     - 201.0 to 211.4 (204.2)
+     - 176.3 to 234.2 (210.3)
+     - 46.8 to 51.0 (48.7)
 
 With the same latency at both ``core_clk`` pins, the west end of the receiving
-instance sees the clock 13.8 ps earlier on average than the east end of the
-sender at SS, and up to 23.9 ps earlier between the latest launch and the
+instance sees the clock 6.1 ps earlier on average than the east end of the
+sender at SS, and up to 13.0 ps earlier between the latest launch and the
 earliest capture. That costs setup on ``chain_out_data`` and gives the same
 amount of hold margin. On ``chain_in_ready`` it is the other way round. At FF
-the figures are 9.4 and 20.4 ps.
+the figures are 4.9 and 11.6 ps.
 
 The chip must deliver ``core_clk`` to the six pins with equal latency, and
-any difference between them adds to the figures above. The block's limit of
-350 ps at SS counts the BUFx2 and is not met on this layout. With the BUFx2
-the latest register is at 407.0 ps and the chain ends are at 358.7 ps at
-most.
+any difference between them adds to the figures above. The block's insertion
+limit of 350 ps at SS is met, with the latest register at 327.7 ps.
 ``fab_clk`` has no path between instances.
 
 Resets
@@ -279,7 +279,7 @@ everything above the M8 crossings belong to the chip.
 Power
 -----
 
-Run 10 gives 73.1 mW for one instance. The sign-off power check took the
+Run 12 gives 73.0 mW for one instance (run 10: 73.1 mW, split below). The sign-off power check took the
 activity of the bench's workload run (``test=workload``, 15 blobs over four
 frames, 333.4 us at the 943 ps period) on the final netlist, with extracted
 parasitics, at the typical corner and 0.7 V. The simulation has no cell
@@ -314,8 +314,8 @@ IR drop
 The block's share of the static IR drop is 3% per rail (21 mV at 0.7 V),
 counted from the M8 crossings down to the cells. The chip grid's own drop,
 from its supply to the M8 crossings, adds to it and is budgeted by the chip.
-At the power above and with the assumed crossings, run 10 used nearly all of
-the block's share.
+At the power above and with the assumed crossings, run 12 used nearly all of
+the block's share (18.8 mV on VDD and 20.7 mV on VSS, 2.69% and 2.96%).
 
 .. list-table:: Static IR drop, run 10
    :header-rows: 1
@@ -371,9 +371,7 @@ notes quote no figures from the views or from either check.
 Not checked
 -----------
 
-* The insertion figures come from a trial layout whose detailed routing
-  stopped after one iteration, and no completed routing has been measured.
-* The power, IR-drop and clock figures come from two different layouts
-  (run 10 and its trial), so they are not one consistent set.
+* The split of power by part and the IR-drop table are from run 10. Run 12's
+  totals are quoted beside them, and the split was not read for run 12.
 * The M8 crossings are an assumption of the block. No chip grid has been
   analysed with the block.

@@ -190,3 +190,12 @@ where a row says after the tree.
      - 86 after 12 iterations, stopped for time (two earlier attempts stopped by the kernel for memory)
      -
      - run11_routed_signoff.rst
+   * - 12
+     - whole run from a clean checkout of aa72264 with the designed clock trunk; ECO made no swap and stopped on a missing SDC, sign-off on the flow's layout
+     - +44.0 placed, +2.1 after the tree, +3.5 after global-route repair, +7.7 at sign-off
+     - 0
+     - +0.4 after the tree (2,377 hold buffers), +12.8 after global-route repair, +4.5 at sign-off (FF)
+     - none (1,175,568 um)
+     - 0 after 7 iterations (64 min, peak 38.1 GB); signoff lvs passes
+     - 18,373.2 (129,408 cells) final
+     - run12_designed_tree.rst

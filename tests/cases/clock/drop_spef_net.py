@@ -6,7 +6,9 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("spef")
 parser.add_argument("out")
-parser.add_argument("--net-pattern", default=r"clknet_leaf_\d+_core_clk")
+# Leaf nets of the builder's own core_clk tree, or of the trees below the
+# designed trunk's taps.
+parser.add_argument("--net-pattern", default=r"clknet_leaf_\d+_(core_clk|clktrunk_\d+_net)")
 parser.add_argument("--name-file", required=True)
 args = parser.parse_args()
 
