@@ -1023,8 +1023,11 @@ The SRAM clock pins are taken off the clock net before the tree is built,
 since the builder would clock them on a tree of their own well ahead of the
 registers. After the tree, each pin gets a BUFx12 of its own at the macro's
 edge, hung on the nearest tree net that is early enough, and padded to arrive
-40 ps before the registers' mean. This meets most of the macros' 50 ps input
-hold without buffers. A pin takes about 25 fF, and hung straight on a leaf net
+25 ps before the registers' mean. This gives the macros' inputs half of their
+50 ps hold, and hold buffers the rest. With a lead of 40 ps, run 12's routed
+SRAM pins arrived 245.9 to 249.6 ps at SS and its latest register 327.7 ps,
+81.8 ps of skew against the limit of 80, while the registers alone spread
+47.9 ps. A pin takes about 25 fF, and hung straight on a leaf net
 it delayed the gates on that net by 60 ps.
 
 Result

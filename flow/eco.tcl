@@ -128,6 +128,80 @@ for {set pass 0} {$pass < $pass_limit} {incr pass} {
 }
 eco_report "After the setup swaps"
 
+# SLEW
+# Pins over their slew limit, from the timer's violator report at every
+# corner. A line of the report that is neither a header nor a pin row stops
+# the ECO, and so does a list that disagrees with the timer's violation count.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line]
+        || [regexp {^-+$} $line] || [regexp {^(Corner|Scene|Mode): } $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)(?:\s+\(\S+\))?\s+(-?[\d.e+-]+)\s+(-?[\d.e+-]+)\s+(-?[\d.e+-]+) \(VIOLATED\)$} \
+        $line -> pin limit slew slack]} {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+      continue
+    }
+    utl::error FLW 992 "Unparsed line in the slew violator report: $line"
+  }
+  set count [sta::max_slew_violation_count]
+  if {($count == 0) != ([llength $pins] == 0)} {
+    utl::error FLW 993 "Slew report lists [llength $pins] pins, the timer counts $count violations."
+  }
+  return $pins
+}
+
+# The cell that drives a pin's net, or nothing for a port or a kept cell.
+proc net_driver {pin_name} {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+      if {[$inst isDoNotTouch]} {
+        return ""
+      }
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Each violating pin's driver goes to SL, which drives the same wire faster
+# and keeps every wire. Run 12 left 13 pins on one net driven by an INVx8 and
+# one on a scan flop's output.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set violators [slew_violators]
+  set count 0
+  foreach pin $violators {
+    set inst [net_driver $pin]
+    if {$inst eq "" || [flavour $inst] ne "L"} {
+      continue
+    }
+    set twin [vt_twin [$inst getMaster] SL]
+    if {$twin ne ""} {
+      $inst swapMaster $twin
+      lappend swaps [list [$inst getName] L SL slew]
+      incr count
+    }
+  }
+  utl::info FLW 994 "Slew pass $pass: [llength $violators] pins, $count drivers to SL."
+  if {$count == 0} {
+    break
+  }
+}
+eco_report "After the slew swaps"
+
 set hold_missed [expr {[sta::worst_slack_cmd min] < 0}]
 
 # HOLD

@@ -19,6 +19,10 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 10 -max_passes 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
+# Hold repair added 1,304 buffers after the design repair in run 12, and its
+# routed layout had 13 pins over the slew limit on one net of 45 loads (worst
+# 344.8 ps), so design rules are repaired again once hold is mended.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 optimize_mirroring

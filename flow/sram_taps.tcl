@@ -1,10 +1,14 @@
 # SRAM CLOCK TAPS
 # Each SRAM clock pin is driven from an ungated tree buffer near it and padded
 # to arrive at the registers' mean minus the lead below. The early clock gives
-# the SRAM inputs most of their 50 ps hold, and the read paths gain the same.
+# the SRAM inputs part of their 50 ps hold, and the read paths gain the same.
+# With a lead of 40 ps, run 12's routed SRAM pins arrived 245.9 to 249.6 ps
+# and its latest register 327.7 ps, 81.8 ps of skew against 80, while the
+# registers alone spread 47.9 ps. A lead of 25 ps puts the pins about 15 ps
+# later, and hold buffers give the SRAM inputs the rest.
 source /opt/signoff/sdc.tcl
 sta::worst_slack_cmd max
-set sram_lead 40e-12
+set sram_lead 25e-12
 
 proc ::tap_arrival {pin_name} {
   set pin [sta::find_pin $pin_name]
