@@ -61,10 +61,11 @@ finish: route
 	$(ORFS) finish
 
 # TIMING ECO
-# Threshold-voltage swaps on the routed database with extracted parasitics,
+# Threshold-voltage swaps on the routed database with the flow's final SPEF,
 # written as the fill stage of the eco variant, whose final report and GDS the
-# flow then makes. A swap keeps every pin and wire. Where hold is missed, the
-# ECO adds buffers and the block is routed again under jemalloc.
+# flow then makes. A swap keeps every pin and wire. Where hold is missed, or
+# slew after the swaps, the ECO adds buffers and the block is routed again
+# under jemalloc.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 
 eco: finish
@@ -80,6 +81,7 @@ eco-run:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_in.spef
 	rm -f $(ECO_RESULTS)/5_eco_reroute.odb $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	if [ -f $(ECO_RESULTS)/5_eco_reroute.odb ]; then \

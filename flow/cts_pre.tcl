@@ -63,6 +63,9 @@ set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
 # TREE BUILDER
-# The flow's own options, limited to the nets below the trunk.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $::clock_builder_nets]]
+# The flow's own options, limited to the nets below the trunk. Leaf clusters
+# span at most 30 um: in run 13 a requant gate's leaf net reached five flops
+# over about 40 um on minimum-width wire, and its farthest clock pin had
+# 69.7 ps of slew at TT against the limit of 60.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $::clock_builder_nets]]

@@ -10,11 +10,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # PARASITICS
-# One set of RC rules serves both corners, and each corner reads it for
-# itself, since a single read left the fast corner's hold 6 ps off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_in.spef
+# The routed block's own SPEF, which the flow's final report extracted. Each
+# corner reads it for itself, since a single read left the fast corner's hold
+# 6 ps off. The ECO extracts nothing itself: the extractor rewrote every wire
+# of run 13's database in path order, and the eco variant's DEF, at 1000 units
+# a micron against the database's 4000, then lost 15 M2 shapes on their way
+# into the GDS (sign-off lvs, gds/wires).
+if {![file readable $::env(RESULTS_DIR)/5_eco_in.spef]} {
+  utl::error FLW 995 "No SPEF of the routed block: $::env(RESULTS_DIR)/5_eco_in.spef."
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
 }
@@ -202,6 +206,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 eco_report "After the slew swaps"
 
+# Nets with a pin still over the limit, whose loads are split below.
+set slew_nets {}
+foreach pin [slew_violators] {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 996 "Slew violation at $pin, which is no cell pin on a net."
+  }
+  set name [[$iterm getNet] getName]
+  if {$name ni $slew_nets} {
+    lappend slew_nets $name
+  }
+}
+
 set hold_missed [expr {[sta::worst_slack_cmd min] < 0}]
 
 # HOLD
@@ -232,11 +249,57 @@ foreach inst $chosen {
 }
 utl::info FLW 982 "Hold: $ends endpoints, [llength $chosen] cells to L."
 
+# SLEW SPLITS
+# A net still over the slew limit after the swaps gets a BUFx10 (SL) for the
+# half of its loads farthest from its driver, placed at their centre. Run 13
+# left 16 pins up to 4.0 ps over on one net of 103 loads, driven by a BUFx10
+# (SL) at the west edge. The split adds one buffer's delay to those loads.
+proc split_far_loads {block net_name index} {
+  set net [$block findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    utl::error FLW 997 "Net $net_name has no driver or fewer than two loads to split."
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set ranked {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach item $far {
+    lassign $item distance iterm x y
+    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set cx [expr {$sx / [llength $far] / $units}]
+  set cy [expr {$sy / [llength $far] / $units}]
+  insert_buffer -buffer_cell BUFx10_ASAP7_75t_SL -load_pins $pins -location [list $cx $cy] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  utl::info FLW 998 [format "Slew split: %s, %d of %d loads behind eco_slew_%d at %.2f %.2f um." \
+    $net_name [llength $far] [llength $loads] $index $cx $cy]
+}
+
 # HOLD BUFFERS
 # Repair buffers the endpoints that hold misses, and each endpoint that it
 # leaves gets a series of BUFx2 cells at its pin, about 9 ps each at FF. The
 # router reroutes every net that these change from its guide.
-if {$hold_missed} {
+set metal_change [expr {$hold_missed || [llength $slew_nets]}]
+if {$metal_change} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -244,6 +307,13 @@ if {$hold_missed} {
   remove_fillers
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
+  set index 0
+  foreach net_name $slew_nets {
+    split_far_loads $block $net_name $index
+    incr index
+  }
+}
+if {$hold_missed} {
   repair_timing -hold -setup_margin $setup_target -hold_margin $hold_target -verbose
 
   set ends [find_timing_paths -path_delay min -slack_max $hold_target \
@@ -263,6 +333,8 @@ if {$hold_missed} {
     }
   }
   utl::info FLW 984 "ECO hold: $added buffers at [llength $short] endpoints left by repair."
+}
+if {$metal_change} {
 
   # Cells that repair left as they were are locked while the legalizer runs,
   # so that only new and resized cells move.
@@ -310,7 +382,7 @@ utl::info FLW 983 "ECO: [llength $swaps] swaps, listed in 5_eco_swaps.rpt."
 
 # The router runs in a session of its own, since beside the timer it went past
 # the machine's 47 GB.
-if {$hold_missed} {
+if {$metal_change} {
   orfs_write_db $::env(RESULTS_DIR)/5_eco_reroute.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_eco_reroute.sdc
 } else {
