@@ -199,3 +199,12 @@ where a row says after the tree.
      - 0 after 7 iterations (64 min, peak 38.1 GB); signoff lvs passes
      - 18,373.2 (129,408 cells) final
      - run12_designed_tree.rst
+   * - 13
+     - whole run from a clean checkout of e226e9a with the SRAM clock lead at 25 ps; ECO swapped 1 driver, sign-off on the ECO's layout
+     - +44.0 placed, +2.7 after the tree, +10.9 after global-route repair, +17.7 at sign-off
+     - 0
+     - +1.3 after the tree (2,852 hold buffers), +7.2 after global-route repair, +3.7 at sign-off (FF)
+     - none (1,177,939 um)
+     - 0 after 7 iterations (67 min, peak 39.0 GB); signoff routing, drc and lvs fail on the ECO's layout, whose patches its extraction dropped
+     - 18,430.7 (130,205 cells) final
+     - run13_skew_slew.rst

@@ -8,45 +8,62 @@ sums each track's embeddings and classifies the track when it leaves the belt.
 Its 64-bit records join a chain that runs through six abutted instances. The
 core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
-![Standard cells of run 12 coloured by unit, SRAM macros outlined (make layout-png-units)](runs/units_run12.png)
+![Standard cells of run 13 coloured by unit, SRAM macros outlined (make layout-png-units)](runs/units_run13.png)
 
 The block is **not signed off**. The RTL is frozen (doc/spec.rst, Floorplan).
-The figures below come from run 12, a whole `make signoff` on a clean checkout
-of commit aa72264, unless a row names another run. Run 12 routed with the
-designed clock tree to 0 router violations and meets setup and hold at every
-corner in both modes. Sign-off fails on one check that counts: 14 pins in
-u_conv_engine are over the 320 ps slew limit (worst 344.8 ps). The slack
-check failed only because its pending row was no longer needed, and the row
-is removed. The own clock-tree check misses its skew limit by 1.8 ps (81.8
-ps against 80). The open items are in `signoff/pending`, and the run is
-recorded in `runs/run12_designed_tree.rst` with its routed picture
-`runs/final_run12.png`.
+The figures below come from run 13, a whole `make signoff` on a clean
+checkout of commit e226e9a, unless a row names another run. Run 13 routed to
+0 router violations, meets setup (+17.7 ps) and hold (+3.7 ps) at every
+corner in both modes, and meets the clock insertion and skew limits (263.5
+to 325.3 ps, 61.8 ps of skew). Sign-off judged the timing ECO's layout and
+failed on five checks:
+
+- routing, drc and lvs, because the ECO extracted the routed database itself,
+  which dropped the router's patches from the wires it wrote back. The ECO
+  now reads the flow's own SPEF instead (commit b44b3f1); sign-off has not
+  judged a layout since that change. Run 12, judged on the flow's own
+  layout, passed all three.
+- electrical: 16 pins over the 320 ps slew limit at FF (worst 324.0 ps),
+  all on one net of 103 loads.
+- clocks: one clock pin with 69.7 ps of slew at TT, against 60.
+
+The open items are in `signoff/pending`, and the run is recorded in
+`runs/run13_skew_slew.rst`, with its sign-off lines in
+`runs/run13_signoff.txt` and the flow's routed layout in
+`runs/final_run13.png`.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` on the commit that records run 12. Its flow
-and scripts are those of run 12 (aa72264), plus the ECO's own SDC, the SPEF fault generator's
-new net names and the `port-insertion` target, none of which changes a flow
-stage (`runs/run12_designed_tree.rst`). `make signoff` was not run again on
-the release commit itself. The block
-is not signed off, so `signoff run --release` was not run. The release goes
-out from run 12's routed database, the flow's own layout, which the timing
-ECO left unchanged. Open at release: the 14 slew pins and the 1.8 ps of
-core_clk skew.
+Release 1.0 is tagged `v1.0` on commit 18486c2, which records run 12. Its
+flow and scripts are those of run 12 (aa72264), plus the ECO's own SDC, the
+SPEF fault generator's new net names and the `port-insertion` target, none of
+which changes a flow stage (`runs/run12_designed_tree.rst`). `make signoff`
+was not run on the release commit itself. The block is not signed off, so
+`signoff run --release` was not run. The release goes out from run 12's
+routed database, the flow's own layout, which the timing ECO left unchanged.
+Open at release: 14 slew pins and 1.8 ps of core_clk skew. Run 13, after
+the release, closes the skew.
 
 ## Status
 
-Closed in run 12: setup and hold (every corner, func and shift), detailed
-routing (0 violations, no antenna violation in the router's own check), lvs,
-clocks (clock-pin slew and port skew), the own clock insertion limit
-(245.9 to 327.7 ps routed against 350), the Liberty check (1,547 arcs at each
-corner within 4.3 ps), the abutment check (66 chain pairs), and the own scan,
-four-state, reset-alignment, SLVT, floorplan and feed-point checks. The
-sign-off checks not named here passed as listed in `runs/run12_signoff.txt`.
+Closed in run 13: setup and hold (every corner, func and shift), detailed
+routing of the flow (0 violations, no antenna violation in the router's own
+check), the own clock insertion and skew limits (263.5 to 325.3 ps routed,
+61.8 ps of skew, against 350 and 80), the Liberty check (1,547 arcs at each
+corner within 4.24 ps), the abutment check (66 chain pairs), and the own
+scan, four-state, reset-alignment, SLVT, floorplan and feed-point checks. The
+sign-off checks not named here passed as listed in `runs/run13_signoff.txt`.
 
-Open: 14 slew pins in u_conv_engine (electrical) and the core_clk skew of
-81.8 ps against 80 (own script). Each has its row in `signoff/pending` and
-its attempts in the run records.
+Open, each with its row in `signoff/pending`:
+
+- routing, drc and lvs on the ECO's layout (cause found and changed, not yet
+  judged again);
+- 16 slew pins at FF on `u_result_chain/net10651` (electrical). The ECO now
+  splits such a net's loads and routes the block again; that has run only as
+  a trial on run 13's layout (`runs/run13_skew_slew.rst`);
+- one clock pin over the 60 ps clock slew limit at TT (clocks). The tree
+  builder's leaf clusters are now limited to 30 um across, which no run has
+  used yet.
 
 Known weaknesses:
 
@@ -57,42 +74,44 @@ Known weaknesses:
 - The Liberty views are nominal: write_timing_model leaves the block's OCV
   derates out, and the chip applies its own (doc/integration.rst).
 - Timing of paths through the SRAMs rests on their typical views.
-- The timing ECO acts on setup and hold only. Its hold branch, which adds
-  buffers and routes the block again, has not run on a full layout, since run
-  12 needed no hold fix.
+- The ECO's metal branch (hold buffers or load splits, then a new detailed
+  route of the whole block) adds about 80 minutes to a run, and has run only
+  as the trial on run 13's layout.
+- Hold is +3.7 ps at FF. The hold repair on the global routes stopped at its
+  margin in run 13 (RSZ-0064) after one buffer.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: electrical open (14 slew pins); slack passes and failed only on its stale pending row | run 12 |
-| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +44.0 ps (TNS 0) | run 12 |
-| setup at sign-off, SS, func and shift | no violation | +7.7 ps | run 12 |
-| hold at sign-off, FF | no violation | +4.5 ps | run 12 |
-| slew at sign-off | at most 320 ps | 14 pins over at SS, worst 344.8 ps, all in u_conv_engine (not met) | run 12 |
-| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 | run 11, signoff bench |
-| die area | at most 58,331 um2 | 58,330.4 um2 (294.732 x 197.910 um), outline frozen with the RTL | run 12 |
-| starting utilization | 53% | 53.04% of the frozen outline | run 12 |
-| core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 12 |
-| cells, synthesized | about 50,000 planned | 124,613 (the specification corrects the plan) | run 12 |
-| SLVT share of cells | at most 28% | 16.2% of 129,408 cells, final | run 12, own script |
-| clock insertion delay at SS, core_clk | at most 350 ps | 267.9 to 333.3 ps after the tree, 245.9 to 327.7 ps routed | run 12, own script |
-| clock skew, core_clk, registers | at most 80 ps | 65.4 ps after the tree, 81.8 ps routed (not met; flops alone 47.9 ps) | run 12, own script |
-| fab_clk insertion, skew | 350 ps, 80 ps | 77.0 to 81.7 ps, 4.7 ps routed | run 12, own script |
-| clock-pin slew at TT, port register skew | 60 ps, 47.15 ps | pass | run 12, signoff clocks |
-| scan chains | 16, no clock mixing, shift intact | chains start and end at their ports, `make scan-sim` passes on the final layout | run 12 |
-| no unknown control output after reset (four-state) | none | `make xcheck` passes | run 12 |
-| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 12 |
-| gate-level simulation | every bench run passes | passes on the synthesized and final netlists (24 items) | run 12, signoff gatesim |
-| RTL against netlist, register by register | every register | pass (48 of 55,805 compare points rest on random simulation) | run 12, signoff rtl |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs and clocks failed, electrical open; 22 checks passed | run 13 |
+| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +44.0 ps (TNS 0) | run 13 |
+| setup at sign-off, SS, func and shift | no violation | +17.7 ps | run 13 |
+| hold at sign-off, FF | no violation | +3.7 ps | run 13 |
+| slew at sign-off | at most 320 ps | 16 pins over at FF, worst 324.0 ps, none at SS (not met) | run 13 |
+| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 | run 13, signoff bench |
+| die area | at most 58,331 um2 | 58,330.4 um2 (294.732 x 197.910 um), outline frozen with the RTL | run 13 |
+| starting utilization | 53% | 53.04% of the frozen outline | run 13 |
+| core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 13 |
+| cells, synthesized | about 50,000 planned | 124,613 (the specification corrects the plan) | run 13 |
+| SLVT share of cells | at most 28% | 16.1% of 130,205 cells, final | run 13, own script |
+| clock insertion delay at SS, core_clk | at most 350 ps | 282.3 to 333.3 ps after the tree, 263.5 to 325.3 ps routed | run 13, own script |
+| clock skew, core_clk, registers and SRAM pins | at most 80 ps | 51.0 ps after the tree, 61.8 ps routed (flops alone 44.9 ps) | run 13, own script |
+| fab_clk insertion, skew | 350 ps, 80 ps | 77.2 to 82.2 ps, 5.1 ps routed | run 13, own script |
+| clock-pin slew at TT, port register skew | 60 ps, 47.15 ps | clock-pin slew 69.7 ps at one pin (not met); port skew passes | run 13, signoff clocks |
+| scan chains | 16, no clock mixing, shift intact | chains start and end at their ports, `make scan-sim` passes on the final layout | run 13 |
+| no unknown control output after reset (four-state) | none | `make xcheck` passes | run 13 |
+| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 13 |
+| gate-level simulation | every bench run passes | passes on the synthesized and final netlists (24 items) | run 13, signoff gatesim |
+| RTL against netlist, register by register | every register | pass (49 of 55,805 compare points rest on random simulation) | run 13, signoff rtl |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; the 4 survivors are shown equivalent | mutants 04 |
-| coverage, lines and branches | 90% | pass | run 12 |
-| global route | no overflow | none, 1,175,568 um | run 12 |
-| detailed route | no violation | 0 after 7 iterations, 64 min at 8 threads, peak 38.1 GB | run 12 |
-| DRC, LVS, antenna | drc and lvs pass; the router's antenna check finds none (sign-off has no antenna rules for the kit) | run 12 |
-| power, static IR drop | pass; power 73.0 mW, IR drop 18.8 mV on VDD and 20.7 mV on VSS (2.69% and 2.96%) against 3% | run 12 |
-| hand-off views | Liberty arcs within 10 ps, chain pins abutted at zero offset | both pass: 1,547 arcs at each corner within 4.3 ps (SS), 3.4 ps (TT) and 2.6 ps (FF); 66 chain pairs abutted | run 12 layout, own scripts |
-| timing ECO on the routed database | last violations fixed | no setup or hold endpoint to mend, so 0 swaps; the stage then stopped on a missing SDC, since fixed | run 12 |
+| coverage, lines and branches | 90% | pass | run 13 |
+| global route | no overflow | none, 1,177,939 um | run 13 |
+| detailed route | no violation | 0 after 7 iterations, 67 min at 8 threads, peak 39.0 GB | run 13 |
+| DRC, LVS, routing rules on the signed-off layout | pass | fail on the ECO's layout, whose patches its extraction dropped; pass on the flow's own layout in run 12 | run 13, run 12 |
+| power, static IR drop | pass; power 73.0 mW, IR drop 18.8 mV on VDD and 20.8 mV on VSS (2.69% and 2.96%) against 3% | run 13 |
+| hand-off views | Liberty arcs within 10 ps, chain pins abutted at zero offset | both pass: 1,547 arcs at each corner within 4.24 ps (SS), 3.39 ps (TT) and 2.66 ps (FF); 66 chain pairs abutted | run 13 layout, own scripts |
+| timing ECO on the routed database | last violations fixed | 1 driver to SL; 16 slew pins left, which the ECO did not yet split in run 13 | run 13 |
 
 ## Layout of the repository
 
@@ -123,7 +142,7 @@ required: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and the four-state check beside synthesis through placement, then the flow checks, `signoff run --early`, the floorplan, feed-point, SLVT and reset-alignment checks and the scan shift simulation, each with its fault case |
 | `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`, the views and their Liberty and abutment checks among them) and `signoff run` with every check in both modes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make eco` | the timing ECO on the routed database as the `eco` variant: threshold-voltage swaps, which keep every wire, and where hold is missed, hold buffers and a new detailed route from the guides (`flow/eco.tcl`, `flow/eco_route.tcl`). `make signoff` judges its layout, and `SIGNOFF_LAYOUT=base` the flow's own |
+| `make eco` | the timing ECO on the routed database as the `eco` variant, with the flow's final SPEF: threshold-voltage swaps, which keep every wire, and where hold or slew is still missed, hold buffers or a buffer for a net's farther loads and a new detailed route from the guides (`flow/eco.tcl`, `flow/eco_route.tcl`). `make signoff` judges its layout, and `SIGNOFF_LAYOUT=base` the flow's own |
 | `make views` | the hand-off views of `FINAL_ODB` in `build/views`: GDS, LEF abstract, database, netlist, SPEF and Liberty at SS, TT and FF, SDC for func and shift |
 | `make liberty-check`, `make abutment-check` | each Liberty view's port arcs against the block's own timing within 10 ps, and two abstracts abutted at the die width with every chain pin on its partner; each has a `-fault` target that must see it fail |
 | `make port-insertion` | clock insertion from the clock pins to the port registers at SS, TT and FF on `FINAL_ODB`, for the integration notes; `port-insertion-fault` must see it fail |
