@@ -61,7 +61,7 @@ Flow
    * - timing ECO
      - setup +18.6 ps, hold +3.7 ps, 20 slew pins; 1 driver to SL, 16 pins
        left, all on one net; no metal change
-     - about 8 min
+     - 3.0 min, 9.3 min with its final report and GDS
 
 Clock tree
 ----------
@@ -168,11 +168,47 @@ BUFx10 (SL) at their centre and removed every signal wire for a new
 detailed route. The first attempt was stopped by the kernel for memory
 beside the sign-off run; the second ran alone. Its result is below.
 
-TRIAL_RESULT
+.. list-table:: ECO trial on run 13's layout (b44b3f1's ECO)
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ECO session
+     - 1 driver to SL, 1 net split (51 of 103 loads), 130,807 nets' wires
+       removed
+     - 2.6 min
+   * - detailed route of the whole block
+     - 34,157 violations after iteration 0, then 3,351, 1,765, 41, 3, 3 and
+       0
+     - 66.3 min
+   * - final report and GDS
+     - no joined path in the GDS merge (run 13's ECO layout had 17); DEF of
+       161.7 MB, as the flow's own (the damaged one was 91.7 MB)
+     - 5.9 min
+   * - timing in OpenROAD, the new layout's SPEF, SS and FF
+     - setup +19.8 ps, hold +3.9 ps, 0 slew and 0 capacitance violations
+     -
+   * - ``signoff run --only lvs`` on the trial's layout, own --out
+     - lvs passes (7 of 7 items)
+     - 2.7 min
+   * - ``signoff run --only electrical`` on the trial's layout, own --out
+     - every slew, capacitance and fanout item passes (13 items); the check
+       failed only on the pending row of run 12 in that checkout, which
+       nothing fails under
+     - 7.4 min
+   * - ``signoff run --only routing`` on the trial's layout, own --out
+     - routing passes (6 of 6 items)
+     - 12.9 min
+
+The clock pin of the clocks row keeps its slew in the trial (65.1 to
+71.4 ps at FF and SS), since the ECO does not touch the tree. Sign-off's
+drc and clocks checks did not run on the trial's layout, for time.
 
 Not run
 -------
 
-* Sign-off on the flow's own layout of run 13.
+* Sign-off on the flow's own layout of run 13, and every sign-off check but
+  lvs, electrical and routing on the ECO trial's layout.
 * The leaf cluster limit of 30 um, which changes the tree stage.
 * drc on the other 480 windows of the die.

@@ -59,8 +59,10 @@ Open, each with its row in `signoff/pending`:
 - routing, drc and lvs on the ECO's layout (cause found and changed, not yet
   judged again);
 - 16 slew pins at FF on `u_result_chain/net10651` (electrical). The ECO now
-  splits such a net's loads and routes the block again; that has run only as
-  a trial on run 13's layout (`runs/run13_skew_slew.rst`);
+  splits such a net's loads and routes the block again. That has run only as
+  a trial on run 13's layout (`runs/run13_skew_slew.rst`): it routed to 0
+  violations in 66 min, OpenROAD then read setup +19.8 ps, hold +3.9 ps and
+  no slew violation at SS and FF, and sign-off's lvs, routing and electrical items passed on its layout;
 - one clock pin over the 60 ps clock slew limit at TT (clocks). The tree
   builder's leaf clusters are now limited to 30 um across, which no run has
   used yet.
@@ -75,8 +77,8 @@ Known weaknesses:
   derates out, and the chip applies its own (doc/integration.rst).
 - Timing of paths through the SRAMs rests on their typical views.
 - The ECO's metal branch (hold buffers or load splits, then a new detailed
-  route of the whole block) adds about 80 minutes to a run, and has run only
-  as the trial on run 13's layout.
+  route of the whole block) adds about 75 minutes to a run, and has run only
+  as the trial on run 13's layout, with load splits and no hold buffers.
 - Hold is +3.7 ps at FF. The hold repair on the global routes stopped at its
   margin in run 13 (RSZ-0064) after one buffer.
 
