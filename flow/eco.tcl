@@ -294,11 +294,63 @@ proc split_far_loads {block net_name index} {
     $net_name [llength $far] [llength $loads] $index $cx $cy]
 }
 
+# CLOCK PIN SLEW
+# A register whose clock pin reads over 58 ps at SS gets a copy of its leaf
+# driver beside it, on the driver's own input nets, so that it stays at the
+# same level of the tree. Sign-off limits clock-pin slew to 60 ps at TT, where
+# these leaf nets read 5 to 9% under SS. In run 13 one requant register had
+# 73.4 ps at SS at the end of a 3 kohm route, the next worst 55.9 ps.
+set clock_slew_limit 58.0
+set clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]
+      || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $clock_slew_limit} {
+    lappend clock_pins [get_full_name $pin]
+    utl::info FLW 979 [format "Clock pin %s: %.1f ps at SS." [get_full_name $pin] $slew]
+  }
+}
+
+proc clone_leaf_driver {block pin_name index} {
+  set load [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  set net [$load getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[$driver getInst] isDoNotTouch]} {
+    utl::error FLW 999 "Clock pin $pin_name has no leaf driver that the ECO may copy."
+  }
+  set source [$driver getInst]
+  set clone [odb::dbInst_create $block [$source getMaster] eco_clock_$index]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy [odb::dbNet_create $block eco_clock_net_$index]
+  $copy setSigType CLOCK
+  [$clone findITerm [[$driver getMTerm] getName]] connect $copy
+  lassign [$load getAvgXY] found x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  $load disconnect
+  $load connect $copy
+  utl::info FLW 988 [format "Clock pin %s moved from %s to its copy eco_clock_%d." \
+    $pin_name [$source getName] $index]
+}
+
 # HOLD BUFFERS
 # Repair buffers the endpoints that hold misses, and each endpoint that it
 # leaves gets a series of BUFx2 cells at its pin, about 9 ps each at FF. The
 # router reroutes every net that these change from its guide.
-set metal_change [expr {$hold_missed || [llength $slew_nets]}]
+set metal_change [expr {$hold_missed || [llength $slew_nets] || [llength $clock_pins]}]
 if {$metal_change} {
   set before {}
   foreach inst [$block getInsts] {
@@ -310,6 +362,11 @@ if {$metal_change} {
   set index 0
   foreach net_name $slew_nets {
     split_far_loads $block $net_name $index
+    incr index
+  }
+  set index 0
+  foreach pin_name $clock_pins {
+    clone_leaf_driver $block $pin_name $index
     incr index
   }
 }
