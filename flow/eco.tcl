@@ -219,36 +219,6 @@ foreach pin [slew_violators] {
   }
 }
 
-set hold_missed [expr {[sta::worst_slack_cmd min] < 0}]
-
-# HOLD
-# Each path short of the hold target gets its SL cells back in L where the
-# cell's setup slack is 20 ps past the target. The candidates are all chosen
-# before the first swap, in one pass, because after hold swaps the timer read
-# setup 413 ps worse than a new session on the same database (run 11's
-# layout), and the final report times the result afresh.
-set chosen {}
-set ends 0
-set paths {}
-if {!$hold_missed} {
-  lassign [short_path_cells min $hold_target] ends paths
-}
-foreach name [lsort -unique [concat {*}$paths]] {
-  set inst [$block findInst $name]
-  if {[flavour $inst] ne "SL" || [vt_twin [$inst getMaster] L] eq ""} {
-    continue
-  }
-  set pin [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
-  if {$pin ne "" && [get_property $pin slack_max] >= $setup_target + $hold_keep_setup} {
-    lappend chosen $inst
-  }
-}
-foreach inst $chosen {
-  $inst swapMaster [vt_twin [$inst getMaster] L]
-  lappend swaps [list [$inst getName] SL L hold]
-}
-utl::info FLW 982 "Hold: $ends endpoints, [llength $chosen] cells to L."
-
 # SLEW SPLITS
 # A net still over the slew limit after the swaps gets a BUFx10 (SL) for the
 # half of its loads farthest from its driver, placed at their centre. Run 13
@@ -346,19 +316,22 @@ proc clone_leaf_driver {block pin_name index} {
     $pin_name [$source getName] $index]
 }
 
-# HOLD BUFFERS
-# Repair buffers the endpoints that hold misses, and each endpoint that it
-# leaves gets a series of BUFx2 cells at its pin, about 9 ps each at FF. The
-# router reroutes every net that these change from its guide.
-set metal_change [expr {$hold_missed || [llength $slew_nets] || [llength $clock_pins]}]
-if {$metal_change} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# EDITS
+# Cells that the ECO adds are placed and routed in an incremental global
+# route, which must be open before the first edit.
+proc open_edits {} {
+  set ::before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   remove_fillers
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set edits [expr {[llength $slew_nets] || [llength $clock_pins]}]
+if {$edits} {
+  open_edits
   set index 0
   foreach net_name $slew_nets {
     split_far_loads $block $net_name $index
@@ -369,6 +342,46 @@ if {$metal_change} {
     clone_leaf_driver $block $pin_name $index
     incr index
   }
+  eco_report "After the splits"
+}
+
+set hold_missed [expr {[sta::worst_slack_cmd min] < 0}]
+
+# HOLD
+# Each path short of the hold target gets its SL cells back in L where the
+# cell's setup slack is 20 ps past the target. The candidates are all chosen
+# before the first swap, in one pass, because after hold swaps the timer read
+# setup 413 ps worse than a new session on the same database (run 11's
+# layout), and the final report times the result afresh.
+set chosen {}
+set ends 0
+set paths {}
+if {!$hold_missed} {
+  lassign [short_path_cells min $hold_target] ends paths
+}
+foreach name [lsort -unique [concat {*}$paths]] {
+  set inst [$block findInst $name]
+  if {[flavour $inst] ne "SL" || [vt_twin [$inst getMaster] L] eq ""} {
+    continue
+  }
+  set pin [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+  if {$pin ne "" && [get_property $pin slack_max] >= $setup_target + $hold_keep_setup} {
+    lappend chosen $inst
+  }
+}
+foreach inst $chosen {
+  $inst swapMaster [vt_twin [$inst getMaster] L]
+  lappend swaps [list [$inst getName] SL L hold]
+}
+utl::info FLW 982 "Hold: $ends endpoints, [llength $chosen] cells to L."
+
+# HOLD BUFFERS
+# Repair buffers the endpoints that hold misses, and each endpoint that it
+# leaves gets a series of BUFx2 cells at its pin, about 9 ps each at FF. The
+# router reroutes every net that these change from its guide.
+set metal_change [expr {$hold_missed || $edits}]
+if {$hold_missed && !$edits} {
+  open_edits
 }
 if {$hold_missed} {
   repair_timing -hold -setup_margin $setup_target -hold_margin $hold_target -verbose
@@ -397,10 +410,10 @@ if {$metal_change} {
   # so that only new and resized cells move.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::before [$inst getName]]} {
       continue
     }
-    if {[lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    if {[lindex [dict get $::before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
