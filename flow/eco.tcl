@@ -133,6 +133,13 @@ for {set pass 0} {$pass < $pass_limit} {incr pass} {
 eco_report "After the setup swaps"
 
 # SLEW
+# The block is routed again after any edit, which moves every wire. In run 15
+# that took the worst pin of a 100-load net from 310.9 to 335.4 ps at FF,
+# against the Liberty limit of 320 ps that sign-off applies. The ECO
+# therefore works to 288 ps, a tenth below that limit, and the final SDC
+# keeps this tighter limit.
+set_max_transition 288 [current_design]
+
 # Pins over their slew limit, from the timer's violator report at every
 # corner. A line of the report that is neither a header nor a pin row stops
 # the ECO, and so does a list that disagrees with the timer's violation count.
@@ -209,6 +216,10 @@ eco_report "After the slew swaps"
 # Nets with a pin still over the limit, whose loads are split below.
 set slew_nets {}
 foreach pin [slew_violators] {
+  if {[$block findBTerm $pin] ne "NULL"} {
+    utl::warn FLW 953 "Slew over the ECO's limit at port $pin, which the ECO leaves to its port buffer."
+    continue
+  }
   set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 996 "Slew violation at $pin, which is no cell pin on a net."
@@ -221,7 +232,8 @@ foreach pin [slew_violators] {
 
 # SLEW SPLITS
 # A net still over the slew limit after the swaps gets a BUFx10 (SL) for the
-# half of its loads farthest from its driver, placed at their centre. Run 13
+# half of its loads farthest from its driver, placed at their centre, or
+# halfway to its load if it has one. Run 13
 # left 16 pins up to 4.0 ps over on one net of 103 loads, driven by a BUFx10
 # (SL) at the west edge. The split adds one buffer's delay to those loads.
 proc split_far_loads {block net_name index} {
@@ -235,8 +247,8 @@ proc split_far_loads {block net_name index} {
       lappend loads $iterm
     }
   }
-  if {$driver eq "" || [llength $loads] < 2} {
-    utl::error FLW 997 "Net $net_name has no driver or fewer than two loads to split."
+  if {$driver eq "" || [llength $loads] == 0} {
+    utl::error FLW 997 "Net $net_name has no driver or no load to split."
   }
   lassign [$driver getAvgXY] found dx dy
   set ranked {}
@@ -245,7 +257,15 @@ proc split_far_loads {block net_name index} {
     lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
   }
   set ranked [lsort -real -decreasing -index 0 $ranked]
-  set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+
+  # A single load gets its buffer halfway along the net.
+  if {[llength $loads] == 1} {
+    lassign [lindex $ranked 0] distance iterm x y
+    set ranked [list [list $distance $iterm [expr {($x + $dx) / 2.0}] [expr {($y + $dy) / 2.0}]]]
+    set far $ranked
+  } else {
+    set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+  }
   set pins {}
   set sx 0.0
   set sy 0.0
