@@ -175,7 +175,7 @@ A record crosses from the east end of one instance to the west end of the
 next, so the latency of the chain's port registers decides how well two
 neighbours balance. ``make port-insertion`` measures it at SS, TT and FF on the
 routed database with its extracted SPEF, one corner a session. The figures
-below are from run 12's layout (the flow's own, routed to 0 violations).
+below are from run 15's layout (the timing ECO's, routed to 0 violations).
 
 The measurement uses OpenSTA in openroad, with the ASAP7 LVT and SLVT Liberty
 of each corner, the typical SRAM views at every corner, the flow's final SDC,
@@ -190,7 +190,7 @@ FF on core_clk, and 16.3, 11.9 and 9.2 ps on fab_clk.
 * The east end is the 71 registers that capture ``chain_out_ready``, with the
   65 that drive ``chain_out_valid`` and ``chain_out_data`` among them.
 
-.. list-table:: Clock insertion from the pin in ps, min to max (mean), run 12
+.. list-table:: Clock insertion from the pin in ps, min to max (mean), run 15
    :header-rows: 1
 
    * - corner
@@ -200,34 +200,34 @@ FF on core_clk, and 16.3, 11.9 and 9.2 ps on fab_clk.
      - every core_clk register and SRAM (17,934)
      - fab_clk registers (97)
    * - SS
-     - 288.2 to 294.8 (293.5)
-     - 296.7 to 301.2 (299.6)
-     - 288.6 to 303.9 (292.5)
-     - 245.9 to 327.7 (300.4)
-     - 77.0 to 81.7 (79.0)
+     - 289.2 to 295.4 (292.8)
+     - 297.1 to 304.9 (300.5)
+     - 285.5 to 302.2 (289.2)
+     - 264.6 to 332.5 (300.0)
+     - 77.1 to 81.5 (78.9)
    * - TT
-     - 230.6 to 237.1 (235.7)
-     - 238.1 to 242.5 (241.0)
-     - 230.9 to 243.1 (234.3)
-     - 200.5 to 263.7 (240.9)
-     - 57.5 to 61.8 (59.3)
+     - 231.6 to 238.3 (235.6)
+     - 238.7 to 246.1 (241.9)
+     - 228.5 to 241.5 (232.0)
+     - 212.1 to 267.6 (240.5)
+     - 57.5 to 61.6 (59.3)
    * - FF
-     - 200.8 to 207.4 (206.0)
-     - 207.7 to 212.4 (210.9)
-     - 201.0 to 211.4 (204.2)
-     - 176.3 to 234.2 (210.3)
-     - 46.8 to 51.0 (48.7)
+     - 201.8 to 209.1 (206.2)
+     - 208.6 to 216.4 (211.9)
+     - 198.9 to 210.0 (202.2)
+     - 185.0 to 234.5 (210.1)
+     - 46.7 to 50.9 (48.6)
 
 With the same latency at both ``core_clk`` pins, the west end of the receiving
-instance sees the clock 6.1 ps earlier on average than the east end of the
-sender at SS, and up to 13.0 ps earlier between the latest launch and the
+instance sees the clock 7.7 ps earlier on average than the east end of the
+sender at SS, and up to 15.7 ps earlier between the latest launch and the
 earliest capture. That costs setup on ``chain_out_data`` and gives the same
 amount of hold margin. On ``chain_in_ready`` it is the other way round. At FF
-the figures are 4.9 and 11.6 ps.
+the figures are 5.7 and 14.6 ps.
 
 The chip must deliver ``core_clk`` to the six pins with equal latency, and
 any difference between them adds to the figures above. The block's insertion
-limit of 350 ps at SS is met, with the latest register at 327.7 ps.
+limit of 350 ps at SS is met, with the latest register at 332.5 ps.
 ``fab_clk`` has no path between instances.
 
 Resets
@@ -279,7 +279,7 @@ everything above the M8 crossings belong to the chip.
 Power
 -----
 
-Run 12 gives 73.0 mW for one instance (run 10: 73.1 mW, split below). The sign-off power check took the
+Run 15 gives 71.2 mW for one instance (run 10: 73.1 mW, split below). The sign-off power check took the
 activity of the bench's workload run (``test=workload``, 15 blobs over four
 frames, 333.4 us at the 943 ps period) on the final netlist, with extracted
 parasitics, at the typical corner and 0.7 V. The simulation has no cell
@@ -314,8 +314,8 @@ IR drop
 The block's share of the static IR drop is 3% per rail (21 mV at 0.7 V),
 counted from the M8 crossings down to the cells. The chip grid's own drop,
 from its supply to the M8 crossings, adds to it and is budgeted by the chip.
-At the power above and with the assumed crossings, run 12 used nearly all of
-the block's share (18.8 mV on VDD and 20.7 mV on VSS, 2.69% and 2.96%).
+At the power above and with the assumed crossings, run 15 used nearly all of
+the block's share (18.7 mV on VDD and 20.7 mV on VSS, 2.68% and 2.96%).
 
 .. list-table:: Static IR drop, run 10
    :header-rows: 1
@@ -371,7 +371,7 @@ notes quote no figures from the views or from either check.
 Not checked
 -----------
 
-* The split of power by part and the IR-drop table are from run 10. Run 12's
-  totals are quoted beside them, and the split was not read for run 12.
+* The split of power by part and the IR-drop table are from run 10. Run 15's
+  totals are quoted beside them, and the split was not read for run 15.
 * The M8 crossings are an assumption of the block. No chip grid has been
   analysed with the block.

@@ -208,3 +208,21 @@ where a row says after the tree.
      - 0 after 7 iterations (67 min, peak 39.0 GB); signoff routing, drc and lvs fail on the ECO's layout, whose patches its extraction dropped
      - 18,430.7 (130,205 cells) final
      - run13_skew_slew.rst
+   * - 14
+     - whole run from a clean checkout of 67af87c, stopped during its global route once its tree showed run 13's requant leaf net again; replaced by run 15
+     - +44.0 placed, +3.2 after the tree
+     - 0
+     - +1.3 after the tree (2,835 hold buffers)
+     -
+     -
+     -
+     - run15_eco_route.rst
+   * - 15
+     - whole run from a clean checkout of 2b74e1b; ECO moved one clock pin to a copy of its leaf driver, added 5 hold buffers and routed the block again; sign-off on the ECO's layout
+     - +44.0 placed, +3.2 after the tree, +12.2 after global-route repair, +4.6 at sign-off
+     - 0
+     - +1.3 after the tree (2,835 hold buffers), +8.9 after global-route repair (1,625 hold buffers), +4.9 at sign-off (FF)
+     - none (1,179,404 um)
+     - 0 after 7 iterations (71 min, peak 39.0 GB), ECO route 0 after 7 (60 min); signoff routing, drc and lvs pass
+     - 18,382.6 (129,914 cells) final
+     - run15_eco_route.rst
