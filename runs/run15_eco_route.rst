@@ -186,4 +186,8 @@ Not run
 * The reroute of the ECO trial with the 288 ps target.
 * drc on the other 480 windows of the die.
 * ``signoff run --release``, since the block is not signed off.
-* The cause of the setup loss from +17.7 to +4.6 ps was not traced.
+* The cause of the setup loss from +17.7 to +4.6 ps was not traced. The
+  worst setup path at SS runs inside MAC lane 26, from
+  ``accumulate_first`` through a BUFx3 (L) with 26 loads (113 ps of slew)
+  to ``shadow_out[26]``, over 872 ps of data path. It was not compared with
+  run 13's worst path.
