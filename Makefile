@@ -20,7 +20,11 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 FLOW_CHECKS ?= $(REPORTS)/flow_checks.rpt
 
-FINAL_ODB ?= $(RESULTS)/6_final.odb
+# The layout that sign-off judges: the timing ECO's (eco) or the flow's own
+# (base). Every target that reads a finished layout (views, own checks, port
+# insertion, pictures) takes it from FINAL_ODB, which follows this choice.
+SIGNOFF_LAYOUT ?= eco
+FINAL_ODB ?= $(WORK_HOME)/results/asap7/$(DESIGN)/$(SIGNOFF_LAYOUT)/6_final.odb
 
 .PHONY: synth cell-count floorplan place flow-checks flow-checks-fault check-floorplan \
 	check-floorplan-fault early ci clean-flow cts route finish eco eco-run signoff own-checks power-sources \
@@ -99,7 +103,6 @@ eco-run:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 # SIGNOFF_LAYOUT=base judges the flow's own layout, without the ECO.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_LAYOUT ?= eco
 signoff: $(if $(filter eco,$(SIGNOFF_LAYOUT)),eco,finish)
 	status=0; \
 	FINAL_ODB=$(WORK_HOME)/results/asap7/$(DESIGN)/$(SIGNOFF_LAYOUT)/6_final.odb \
@@ -168,7 +171,7 @@ layout-png:
 	$${PYTHON_EXE:-python3} scripts/layout_png.py $(WORK_HOME)/placement.tsv $(WORK_HOME)/placement.png
 
 # The routed layout from the final GDS, with the platform's layer colours.
-FINAL_GDS ?= $(RESULTS)/6_final.gds
+FINAL_GDS ?= $(dir $(FINAL_ODB))6_final.gds
 layout-png-final:
 	$${PYTHON_EXE:-python3} scripts/gds_png.py $(FINAL_GDS) \
 		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(WORK_HOME)/final.png

@@ -2,7 +2,7 @@
 CLOCK_DB            ?= $(RESULTS)/4_cts.odb
 CLOCK_SDC           ?= $(basename $(CLOCK_DB)).sdc
 CLOCK_SPEF          ?= $(basename $(CLOCK_DB)).spef
-VT_DB               ?= $(RESULTS)/6_final.odb
+VT_DB               ?= $(FINAL_ODB)
 CLOCK_CHECK_REPORTS ?= $(REPORTS)/checks
 CLOCK_CHECK_FAULTS  ?= $(WORK_HOME)/faults/clock
 CLOCK_CHECK_OPENROAD = openroad -no_init -no_splash -threads 2 -exit

@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/own_checks
-final=${FINAL_ODB:-build/flow/results/asap7/cromarty_mtc/base/6_final.odb}
+final=${FINAL_ODB:-build/flow/results/asap7/cromarty_mtc/${SIGNOFF_LAYOUT:-eco}/6_final.odb}
 failed=0
 
 check() {

@@ -1,7 +1,7 @@
 # UNIT PICTURE
 # Standard cells coloured by the unit in their instance path, SRAM macros as
 # labelled outlines.
-UNITS_ODB ?= $(RESULTS)/6_final.odb
+UNITS_ODB ?= $(FINAL_ODB)
 UNITS_PNG ?= $(WORK_HOME)/units.png
 
 .PHONY: layout-png-units
