@@ -360,6 +360,8 @@ module cromarty_mtc_tb;
   bit figure_armed = 1'b0;
   longint figure_start = 0;
   longint last_record_cycle = 0;
+  realtime figure_start_ns = 0;
+  realtime last_record_ns = 0;
 
   function automatic logic [127:0] stream_word(input int packet, input int beat);
     logic [255:0] entry;
@@ -395,8 +397,10 @@ module cromarty_mtc_tb;
       if (patch_valid && patch_ready) begin
         stream_taken = 1'b1;
         beats_taken++;
-        if (figure_armed && figure_start == 0)
+        if (figure_armed && figure_start == 0) begin
           figure_start = core_cycle;
+          figure_start_ns = $realtime;
+        end
         stream_started = !patch_last;
       end else if (stream_started && !patch_ready) begin
         miss($sformatf("patch_ready low within packet %0d at beat %0d", stream_packet, stream_beat));
@@ -491,6 +495,7 @@ module cromarty_mtc_tb;
                        pass_mem[pass_next], pass_next));
     end else begin
       last_record_cycle = core_cycle;
+      last_record_ns = $realtime;
       if (record_next < record_count && data == record_mem[record_next]) begin
         record_next++;
       end else if (record_skips > 0 && record_next + 1 < record_count && data == record_mem[record_next + 1]) begin
@@ -1103,9 +1108,12 @@ module cromarty_mtc_tb;
         OP_FIGURE_END: begin
           if (figure_start == 0 || int'(field[1]) == 0)
             miss("workload window measured nothing");
-          else
+          else begin
             $display("FIGURE patch_cycles %0d",
                      (last_record_cycle - figure_start + longint'(field[1]) / 2) / longint'(field[1]));
+            $display("workload window: first beat at %0.3f ns, last record at %0.3f ns",
+                     figure_start_ns, last_record_ns);
+          end
           figure_armed = 1'b0;
         end
         OP_WAIT_BEATS: begin
