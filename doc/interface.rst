@@ -259,7 +259,7 @@ listed read as zero. Reset values are those of the core reset.
      - STATUS
      - RO
      - 0x1
-     - [0] idle: no packet queued and the engine stopped; [1] both buffers held
+     - [0] idle: no packet in progress or queued and the engine stopped; [1] both buffers held
    * - 0x000C
      - GATE
      - RW
@@ -324,13 +324,15 @@ listed read as zero. Reset values are those of the core reset.
 Counters are 16 bits and wrap. A write of any value clears a counter.
 
 A write to WDATA7 commits the staged word to weight word WADDR and then
-increments WADDR. A load is one write of WADDR and eight writes a word,
-WDATA0 first.
+increments WADDR. WDATA0 to WDATA7 keep their values, so a write of WDATA7
+alone commits the same word again. A load is one write of WADDR and eight
+writes a word, WDATA0 first.
 
 Writes to WDATA0 to WDATA7, WADDR and RQ0 to RQ95 are accepted only while the
 engine is stopped, that is while CTRL.run is 0 and STATUS.idle is 1. At other
-times they are answered with ERROR and have no effect. An access to an
-address that is not listed is answered with ERROR.
+times they are answered with ERROR and have no effect. A write to ID or
+STATUS, which are read-only, is answered with ERROR and has no effect. An
+access to an address that is not listed is answered with ERROR.
 
 Meeting requests
 ----------------

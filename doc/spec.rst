@@ -154,10 +154,16 @@ and no later blob is associated until it ends. Every blob of a frame is
 therefore associated before any track updates.
 
 A packet may start only when a patch buffer is free. ``patch_ready`` is low
-while the core domain is in reset (see Resets), while ``CTRL.run`` is low at a packet
-boundary, and while both buffers are held by earlier blobs. Within a packet
-``patch_ready`` stays high. A frame-end packet also takes a buffer while it is
-received and frees it at its trailer.
+while the core domain is in reset (see Resets), and at a packet boundary while
+``CTRL.run`` is low, while both buffers are held by earlier blobs, or while more
+than two of the four entries of the event queue to ``track_update`` are in use.
+A packet holds two entries of that queue from its first beat until its verdict,
+three edges after its trailer, and then one for each event that it queued until
+``track_update`` takes it. So ``patch_ready`` can fall for up to three cycles
+after a trailer while earlier work waits, and stays low with both buffers free
+while frame ends wait for their sweeps. Within a packet ``patch_ready`` stays
+high. A frame-end packet also takes a buffer while it is received. It, and a
+blob that fails its checks, frees the buffer at its verdict.
 
 Association
 -----------
@@ -467,10 +473,10 @@ one credit for each free entry, returned a cycle after the entry is popped.
 The east output register loads whenever it is empty or ``chain_out_ready`` is
 high, so ``chain_out_ready`` acts on the register and the east queue directly
 and no record is lost or repeated. It never has to cross the block, which is
-about 290 um wide. A local record from the record queue enters only an empty
-output register behind an empty east queue, so passing records that have
-reached the east edge go first. Passing records keep their order, and so do
-local records.
+about 290 um wide. A local record from the record queue enters the output
+register in any cycle in which the output register and the east queue are
+empty, so it can go ahead only of a passing record that is still in the skid
+buffer. Passing records keep their order, and so do local records.
 
 The record queue holds four records. While it is full the sweep waits.
 
@@ -494,6 +500,14 @@ Clocks
      - ahb_slave and its half of the crossing
 
 The clocks are asynchronous. The AHB crossing is the only path between them.
+The crossing and its reset rules (see Resets and Crossing) hold for a fab_clk
+period from one to four times the core_clk period: the link flag is then low
+for at least 21 core_clk cycles around a core reset of minimum length, which
+covers the three fab_clk cycles (four if the synchronizer resolves late) in
+which the fab side sees it. The rated periods (a ratio of 2.65) and the shift
+mode's equal periods lie within this range, and the block is used only within
+it. At a longer fab_clk period the fab side can raise a request on a stale view
+of the link flag that the core then takes after its reset.
 
 Resets
 ^^^^^^
@@ -506,8 +520,9 @@ synchronous use. The synchronizer output falls between clock edges, and
 without these stages two flops of one domain could enter reset one edge apart
 (for example the write pointer of a queue cleared while its read pointer moves
 once more). Every other flop takes its domain's synchronized reset
-synchronously or has none. In test mode each synchronizer output follows its
-pin, after the two stages.
+synchronously or has none. In test mode the pin itself takes the place of the
+two plain flops' output, so a domain is in reset at every edge at which its
+pin is low.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -541,8 +556,9 @@ seen one edge later.
   to its reset value. Records already in the chain's skid buffer or output
   register are kept, and the chain keeps forwarding. Weight memory words are
   to be reloaded by the host after a core reset.
-* A chain reset alone empties the skid buffer and the output register. Local
-  records wait in the record queue.
+* A chain reset alone empties the skid buffer, the east queue and the output
+  register, and the records in them are lost. Local records wait in the record
+  queue.
 * A fab reset alone ends the AHB transfer in progress without a response. A
   crossing request raised before it is either carried out once or not at all.
 
@@ -568,10 +584,13 @@ out after it.
 The core side also drives a link flag. It rises 16 core cycles after the core
 reset ends, once the core has seen the request low. The wait lets a request
 that the fab side raised on a stale link flag fall before the core can take
-it, so such a request is answered with ERROR and never carried out. Accesses
-in the first 30 ns or so after a core reset are therefore answered with
-ERROR. While the link flag, seen through a synchronizer, is low,
-the slave answers every access with ERROR and the access has no effect.
+it, so such a request is answered with ERROR and never carried out. The link
+flag rises at core edge R + 19, or later while the request is still seen high.
+An access whose address phase is sampled from the third fab_clk edge after
+that (the fourth if the synchronizer resolves late) is carried out; earlier
+ones are answered with ERROR. While the link flag, seen through a
+synchronizer, is low, the slave answers every access with ERROR and the access
+has no effect.
 
 An access answered with ERROR has no effect, with one exception. A core reset
 can cut a write of WDATA7 after the core has written the weight word but
