@@ -157,10 +157,10 @@ frozen outline.
      - x 257.580 to 289.740
    * - VDD, VSS
      - supply
-     - 27 straps each
+     - 54 straps each
      -
      - M7, full core height
-     - VDD x 4.80, VSS x 4.16, then every 10.8
+     - VDD x 4.80, VSS x 4.16, then every 5.4
 
 Bus bits lie in index order, west to east on the south edge and south to
 north on the chain edges. The north edge has no pins.
@@ -259,7 +259,7 @@ Power grid
 
 The block's grid has M1 and M2 follow-pins, M5 and M6 straps, and the M7
 straps that are its VDD and VSS pins. The M7 straps run north to south over
-the full core height, 0.544 um wide, one VDD and one VSS strap every 10.8 um.
+the full core height, 0.544 um wide, one VDD and one VSS strap every 5.4 um.
 Nothing is drawn on M8 or M9.
 
 The block's IR-drop analysis feeds each rail only where the chip's M8 straps
@@ -271,7 +271,7 @@ straps east to west across the whole row, with VDD and VSS alternating every
   edge.
 * VSS straps are centred 30, 70, 110, 150 and 190 um above it.
 * The chip must place a via stack from M8 to M7 at every crossing with a strap
-  of the same rail, 135 for each rail and instance.
+  of the same rail, 270 for each rail and instance.
 
 All six instances sit on the same y, so one M8 pattern serves the row. M9 and
 everything above the M8 crossings belong to the chip.
@@ -339,8 +339,10 @@ raises these figures and needs a new analysis of the block.
 Timing views
 ------------
 
-``make views`` writes a Liberty timing model of the routed block at SS, TT and
-FF, from the routed database and its SPEF, with an SDC that has no driving
+``make views`` writes the views of the layout that sign-off judges, the timing
+ECO's unless ``SIGNOFF_LAYOUT`` or ``FINAL_ODB`` names another. Among them is a
+Liberty timing model of the routed block at SS, TT and FF, from the routed
+database and its SPEF, with an SDC that has no driving
 cell and no load on the ports. Each arc therefore begins at the pin, and the
 chip adds the delay of its own driver and the load of its own wire.
 

@@ -16,8 +16,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The M7 straps carry the current north and south from the chip's feed points,
 # which stand 40 um apart on each rail, and the last 30 um to the die's edge
 # hang from a single point. M7's widest allowed strap is 0.544 um, so the
-# straps come twice as often, at the M6 straps' 5.4 um pitch, which halves the
-# current that each carries and its drop.
+# straps stand at the M6 straps' 5.4 um pitch, and each carries the current of
+# a 5.4 um wide column.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -138,9 +138,9 @@ required: only its SIGNOFF PASS counts as signed off.
 | `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and the four-state check beside synthesis through placement, then the flow checks, `signoff run --early`, the floorplan, feed-point, SLVT and reset-alignment checks and the scan shift simulation, each with its fault case |
 | `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`, the views and their Liberty and abutment checks among them) and `signoff run` with every check in both modes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco` | the timing ECO on the routed database as the `eco` variant, with the flow's final SPEF: threshold-voltage swaps, which keep every wire, and where hold or slew is still missed, hold buffers or a buffer for a net's farther loads and a new detailed route from the guides (`flow/eco.tcl`, `flow/eco_route.tcl`). `make signoff` judges its layout, and `SIGNOFF_LAYOUT=base` the flow's own |
-| `make views` | the hand-off views of `FINAL_ODB` in `build/views`: GDS, LEF abstract, database, netlist, SPEF and Liberty at SS, TT and FF, SDC for func and shift |
+| `make views` | the hand-off views of the layout that sign-off judges (`FINAL_ODB`, which follows `SIGNOFF_LAYOUT`, by default the ECO's) in `build/views`: GDS, LEF abstract, database, netlist, SPEF and Liberty at SS, TT and FF, SDC for func and shift |
 | `make liberty-check`, `make abutment-check` | each Liberty view's port arcs against the block's own timing within 10 ps, and two abstracts abutted at the die width with every chain pin on its partner; each has a `-fault` target that must see it fail |
-| `make port-insertion` | clock insertion from the clock pins to the port registers at SS, TT and FF on `FINAL_ODB`, for the integration notes; `port-insertion-fault` must see it fail |
+| `make port-insertion` | clock insertion from the clock pins to the port registers at SS, TT and FF on `FINAL_ODB` (the layout that sign-off judges), for the integration notes; `port-insertion-fault` must see it fail |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow up to each stage, in `build/flow`; each stage saves its database and restarts from the last one |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make layout-png`, `make layout-png-final`, `make layout-png-units` | the layout picture of the placed database, of the final GDS, and of the cells coloured by unit |
