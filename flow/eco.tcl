@@ -1,8 +1,8 @@
 # Timing ECO on the routed database. The L and SL cells of the kit differ only
 # in their implant layers, so a threshold-voltage swap keeps every pin and
-# wire. Setup is mended by swaps. Hold is mended by swaps where it is met
-# already, and by buffers where it is missed, which the router of
-# flow/eco_route.tcl then routes.
+# wire. Setup is mended by swaps. Hold short of its target is mended by
+# buffers, which the router of flow/eco_route.tcl then routes with the whole
+# block.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set_propagated_clock [all_clocks]
@@ -24,11 +24,13 @@ foreach corner $::env(CORNERS) {
 }
 
 # TARGETS
-# Sign-off read run 11's layout 4.5 ps worse in setup than the flow's last
-# estimate, so the swaps aim a few picoseconds past zero. Slacks in ps.
+# Slacks in ps. The ECO judges the routed wires, and any edit is followed by a
+# new route of the whole block, which moves every wire: sign-off read hold
+# 1.0 ps worse on such a new route than the ECO had read before it (+0.1 ps).
+# Setup and hold therefore each get a margin, and hold is repaired wherever it
+# is short of its margin, not only where it is missed.
 set setup_target 3
 set hold_target 5
-set hold_keep_setup 20
 set pass_limit 8
 
 proc eco_report {label} {
@@ -365,40 +367,12 @@ if {$edits} {
   eco_report "After the splits"
 }
 
-set hold_missed [expr {[sta::worst_slack_cmd min] < 0}]
-
-# HOLD
-# Each path short of the hold target gets its SL cells back in L where the
-# cell's setup slack is 20 ps past the target. The candidates are all chosen
-# before the first swap, in one pass, because after hold swaps the timer read
-# setup 413 ps worse than a new session on the same database (run 11's
-# layout), and the final report times the result afresh.
-set chosen {}
-set ends 0
-set paths {}
-if {!$hold_missed} {
-  lassign [short_path_cells min $hold_target] ends paths
-}
-foreach name [lsort -unique [concat {*}$paths]] {
-  set inst [$block findInst $name]
-  if {[flavour $inst] ne "SL" || [vt_twin [$inst getMaster] L] eq ""} {
-    continue
-  }
-  set pin [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
-  if {$pin ne "" && [get_property $pin slack_max] >= $setup_target + $hold_keep_setup} {
-    lappend chosen $inst
-  }
-}
-foreach inst $chosen {
-  $inst swapMaster [vt_twin [$inst getMaster] L]
-  lappend swaps [list [$inst getName] SL L hold]
-}
-utl::info FLW 982 "Hold: $ends endpoints, [llength $chosen] cells to L."
+set hold_missed [expr {[sta::worst_slack_cmd min] * 1e12 < $hold_target}]
 
 # HOLD BUFFERS
-# Repair buffers the endpoints that hold misses, and each endpoint that it
-# leaves gets a series of BUFx2 cells at its pin, about 9 ps each at FF. The
-# router reroutes every net that these change from its guide.
+# Repair buffers the endpoints short of the hold target, and each endpoint
+# that it leaves gets a series of BUFx2 cells at its pin, about 9 ps each at
+# FF.
 set metal_change [expr {$hold_missed || $edits}]
 if {$hold_missed && !$edits} {
   open_edits
