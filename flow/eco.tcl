@@ -25,11 +25,12 @@ foreach corner $::env(CORNERS) {
 
 # TARGETS
 # Slacks in ps. The ECO judges the routed wires, and any edit is followed by a
-# new route of the whole block, which moves every wire: sign-off read hold
-# 1.0 ps worse on such a new route than the ECO had read before it (+0.1 ps).
-# Setup and hold therefore each get a margin, and hold is repaired wherever it
-# is short of its margin, not only where it is missed.
-set setup_target 3
+# new route of the whole block, which moves every wire: sign-off read setup
+# 4.4 ps and hold 1.0 ps worse on such a new route than the ECO had read
+# before it (+9.0 and +0.1 ps). Setup and hold therefore each get a margin,
+# and hold is repaired wherever it is short of its margin, not only where it
+# is missed.
+set setup_target 10
 set hold_target 5
 set pass_limit 8
 
