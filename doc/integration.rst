@@ -175,7 +175,7 @@ A record crosses from the east end of one instance to the west end of the
 next, so the latency of the chain's port registers decides how well two
 neighbours balance. ``make port-insertion`` measures it at SS, TT and FF on the
 routed database with its extracted SPEF, one corner a session. The figures
-below are from run 15's layout (the timing ECO's, routed to 0 violations).
+below are from run 16's layout (the timing ECO's, routed to 0 violations).
 
 The measurement uses OpenSTA in openroad, with the ASAP7 LVT and SLVT Liberty
 of each corner, the typical SRAM views at every corner, the flow's final SDC,
@@ -183,14 +183,14 @@ propagated clocks and no OCV derate. Every figure counts from an ideal edge at
 the clock pin and includes the BUFx2 that the block's constraints put on the
 pin, as the sign-off run and the project's clock check do. That buffer and the
 wire to the first trunk buffer take 7.6 ps at SS, 5.7 ps at TT and 4.5 ps at
-FF on core_clk, and 16.3, 11.9 and 9.2 ps on fab_clk.
+FF on core_clk, and 15.2, 11.1 and 8.6 ps on fab_clk.
 
 * The west end is the 132 registers that capture ``chain_in_valid`` and
   ``chain_in_data``, with the one that drives ``chain_in_ready`` among them.
 * The east end is the 71 registers that capture ``chain_out_ready``, with the
   65 that drive ``chain_out_valid`` and ``chain_out_data`` among them.
 
-.. list-table:: Clock insertion from the pin in ps, min to max (mean), run 15
+.. list-table:: Clock insertion from the pin in ps, min to max (mean), run 16
    :header-rows: 1
 
    * - corner
@@ -200,34 +200,35 @@ FF on core_clk, and 16.3, 11.9 and 9.2 ps on fab_clk.
      - every core_clk register and SRAM (17,934)
      - fab_clk registers (97)
    * - SS
-     - 289.2 to 295.4 (292.8)
-     - 297.1 to 304.9 (300.5)
-     - 285.5 to 302.2 (289.2)
-     - 264.6 to 332.5 (300.0)
-     - 77.1 to 81.5 (78.9)
+     - 300.9 to 312.8 (310.7)
+     - 299.9 to 306.6 (301.0)
+     - 301.0 to 311.7 (305.7)
+     - 277.1 to 346.1 (308.6)
+     - 90.7 to 94.6 (92.3)
    * - TT
-     - 231.6 to 238.3 (235.6)
-     - 238.7 to 246.1 (241.9)
-     - 228.5 to 241.5 (232.0)
-     - 212.1 to 267.6 (240.5)
-     - 57.5 to 61.6 (59.3)
+     - 240.2 to 252.2 (250.0)
+     - 241.3 to 247.4 (242.4)
+     - 240.3 to 250.7 (244.6)
+     - 222.8 to 279.3 (247.4)
+     - 68.4 to 72.0 (69.9)
    * - FF
-     - 201.8 to 209.1 (206.2)
-     - 208.6 to 216.4 (211.9)
-     - 198.9 to 210.0 (202.2)
-     - 185.0 to 234.5 (210.1)
-     - 46.7 to 50.9 (48.6)
+     - 208.3 to 220.9 (218.5)
+     - 211.1 to 216.9 (212.2)
+     - 208.5 to 219.3 (212.8)
+     - 194.5 to 246.1 (215.9)
+     - 56.1 to 59.6 (57.6)
 
 With the same latency at both ``core_clk`` pins, the west end of the receiving
-instance sees the clock 7.7 ps earlier on average than the east end of the
-sender at SS, and up to 15.7 ps earlier between the latest launch and the
-earliest capture. That costs setup on ``chain_out_data`` and gives the same
-amount of hold margin. On ``chain_in_ready`` it is the other way round. At FF
-the figures are 5.7 and 14.6 ps.
+instance sees the clock 9.7 ps later on average than the east end of the
+sender at SS. On ``chain_out_data`` that gives setup margin and costs hold:
+up to 12.9 ps of hold between the earliest launch and the latest capture, and
+up to 5.7 ps of setup between the latest launch and the earliest capture. On
+``chain_in_ready`` it is the other way round. At FF the figures are 6.3, 9.8
+and 8.6 ps.
 
 The chip must deliver ``core_clk`` to the six pins with equal latency, and
 any difference between them adds to the figures above. The block's insertion
-limit of 350 ps at SS is met, with the latest register at 332.5 ps.
+limit of 350 ps at SS is met, with the latest register at 346.1 ps.
 ``fab_clk`` has no path between instances.
 
 Resets
@@ -279,13 +280,17 @@ everything above the M8 crossings belong to the chip.
 Power
 -----
 
-Run 15 gives 71.2 mW for one instance (run 10: 73.1 mW, split below). The sign-off power check took the
-activity of the bench's workload run (``test=workload``, 15 blobs over four
-frames, 333.4 us at the 943 ps period) on the final netlist, with extracted
-parasitics, at the typical corner and 0.7 V. The simulation has no cell
+Run 16 gives 75.8 mW for one instance. The sign-off power check took the
+activity of the bench's workload run (``test=workload``) on the final
+netlist, from its first patch beat to its last record (76,512 to 332,818 ns),
+in which the engine convolves 15 blobs back to back at 18,120 core cycles a
+blob. That is a busier engine than the required rate of 51,200 blobs a
+second, at which it runs 87.5% of the time. The weight load before the
+window, in which the MAC lanes' clocks are off, is left out. Parasitics are
+extracted, at the typical corner and 0.7 V. The simulation has no cell
 delays, so glitch power is left out.
 
-.. list-table:: Power of one instance, run 10
+.. list-table:: Power of one instance, run 16 (sign-off figures)
    :header-rows: 1
 
    * - part
@@ -293,20 +298,20 @@ delays, so glitch power is left out.
    * - SRAM macros
      - 43.5
    * - clock network
-     - 13.0
+     - 12.0
    * - registers
-     - 8.7
+     - 10.0
    * - logic
-     - 7.9
+     - 10.3
    * - total
-     - 73.1
+     - 75.8
    * - of which leakage
      - 1.7
 
 The SRAM figure is an estimate. It rests on the typical Liberty of the fakeram
 macros plus 3 mW for each 256x256 macro and 1.5 mW for each of the others
-(16.5 mW in all). One instance draws about 104 mA at 0.7 V, and the row about
-627 mA (439 mW).
+(16.5 mW in all). One instance draws about 108 mA at 0.7 V, and the row about
+650 mA (455 mW).
 
 IR drop
 -------
@@ -314,10 +319,10 @@ IR drop
 The block's share of the static IR drop is 3% per rail (21 mV at 0.7 V),
 counted from the M8 crossings down to the cells. The chip grid's own drop,
 from its supply to the M8 crossings, adds to it and is budgeted by the chip.
-At the power above and with the assumed crossings, run 15 used nearly all of
-the block's share (18.7 mV on VDD and 20.7 mV on VSS, 2.68% and 2.96%).
+Sign-off's static analysis, at the power above and with each rail fed at its
+270 assumed crossings, gives:
 
-.. list-table:: Static IR drop, run 10
+.. list-table:: Static IR drop, run 16
    :header-rows: 1
 
    * - rail
@@ -325,13 +330,15 @@ the block's share (18.7 mV on VDD and 20.7 mV on VSS, 2.68% and 2.96%).
      - share of 0.7 V
      - limit
    * - VDD
-     - 18.9 mV
-     - 2.69%
+     - 15.5 mV
+     - 2.21%
      - 21 mV (3%)
    * - VSS
-     - 20.7 mV
-     - 2.96%
+     - 16.9 mV
+     - 2.42%
      - 21 mV (3%)
+
+Both rails are worst at ``u_meta_ram``, at (208.4, 98.2) um.
 
 A chip grid with fewer crossings than assumed, for example a wider M8 pitch,
 raises these figures and needs a new analysis of the block.
@@ -373,7 +380,5 @@ notes quote no figures from the views or from either check.
 Not checked
 -----------
 
-* The split of power by part and the IR-drop table are from run 10. Run 15's
-  totals are quoted beside them, and the split was not read for run 15.
 * The M8 crossings are an assumption of the block. No chip grid has been
   analysed with the block.

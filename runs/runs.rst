@@ -226,3 +226,12 @@ where a row says after the tree.
      - 0 after 7 iterations (71 min, peak 39.0 GB), ECO route 0 after 7 (60 min); signoff routing, drc and lvs pass
      - 18,382.6 (129,914 cells) final
      - run15_eco_route.rst
+   * - 16
+     - whole run from a clean checkout of bbfb850 (power on the convolution window, M7 straps at 5.4 um); its ECO read hold +0.1 ps, split one net and routed again, and sign-off read hold -0.9 ps; the ECO of 79f8ebc (hold to +5 ps, setup to +10 ps) then ran on the same base layout, and sign-off passed on its layout
+     - +47.7 placed, +3.4 after the tree, +4.9 after global-route repair, +4.6 at the first ECO's sign-off, +17.4 at sign-off
+     - 0
+     - +7.4 after the tree (2,751 hold buffers), +4.1 after global-route repair (1,563 hold buffers), -0.9 at the first ECO's sign-off, +3.6 at sign-off (FF)
+     - none (1,177,022 um)
+     - 0 after 7 iterations (61 min, peak 38.2 GB), second ECO route 0 after 7 (46 min); signoff routing, drc and lvs pass
+     - 18,383.2 (129,842 cells) final
+     - run16_window_grid_hold.rst

@@ -8,105 +8,90 @@ sums each track's embeddings and classifies the track when it leaves the belt.
 Its 64-bit records join a chain that runs through six abutted instances. The
 core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
-![Standard cells of run 15 coloured by unit, SRAM macros outlined (make layout-png-units)](runs/units_run15.png)
+![Standard cells of run 16 coloured by unit, SRAM macros outlined (make layout-png-units)](runs/units_run16.png)
 
-The block is **not signed off**. The RTL is frozen (doc/spec.rst, Floorplan).
-The figures below come from run 15, a whole `make signoff` on a clean
-checkout of commit 2b74e1b, unless a row names another run. Sign-off judged
-the timing ECO's layout and passed 26 checks, among them routing, drc, lvs,
-slack (setup +4.6 ps, hold +4.9 ps), clocks, power and IR drop. It failed one:
-
-- electrical: 29 pins over the 320 ps slew limit at FF and 12 at SS (worst
-  335.4 ps), on one net of 103 loads in `u_result_chain`. The flow's own
-  route had that net at 310.9 ps, under the limit, so the ECO did not split
-  it, and the ECO's new route of the whole block raised it. The ECO now
-  works to 288 ps, a tenth under the limit (commit aa11af0), which no whole
-  run has used yet.
-
-The open item is in `signoff/pending`, and the run is recorded in
-`runs/run15_eco_route.rst`, with its sign-off lines in
-`runs/run15_signoff.txt` and the ECO's routed layout in
-`runs/final_run15.png`.
-
-## Release 1.0
-
-Release 1.0 is tagged `v1.0` on commit 18486c2, which records run 12. Its
-flow and scripts are those of run 12 (aa72264), plus the ECO's own SDC, the
-SPEF fault generator's new net names and the `port-insertion` target, none of
-which changes a flow stage (`runs/run12_designed_tree.rst`). `make signoff`
-was not run on the release commit itself. The block is not signed off, so
-`signoff run --release` was not run. The release goes out from run 12's
-routed database, the flow's own layout, which the timing ECO left unchanged.
-Open at release: 14 slew pins and 1.8 ps of core_clk skew. Runs 13 and 15,
-after the release, close the skew, the clock-pin slew and the ECO's layout
-checks, and leave the slew pins.
+The block is **signed off**: `signoff run` gave SIGNOFF PASS on the timing
+ECO's layout in run 16, with 27 checks passed and an empty pending list. Run 16
+is `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of bbfb850, whose
+ECO was then run again at commit 79f8ebc on the same routed base layout; the
+flow inputs of the two commits differ only in the ECO script and a comment,
+so `make signoff` on 79f8ebc should make this layout at 8 threads; that whole
+run from a clean checkout of 79f8ebc was not made. The run is
+recorded in `runs/run16_window_grid_hold.rst`, with its sign-off lines in
+`runs/run16_signoff.txt` and the routed layout in `runs/final_run16.png`.
 
 ## Status
 
-Closed in run 15: setup and hold (every corner, func and shift), detailed
-routing of the flow and of the ECO (0 violations each), routing, drc and lvs
-on the ECO's layout, the clocks check (clock-pin slew and port-register
-skew), the own clock insertion and skew limits (264.6 to 332.5 ps routed,
-67.9 ps of skew, against 350 and 80), the Liberty check (1,547 arcs at each
-corner within 4.40 ps), the abutment check (66 chain pairs), and the own
-scan, four-state, reset-alignment, SLVT, floorplan and feed-point checks. The
-sign-off checks not named here passed as listed in `runs/run15_signoff.txt`.
-
-Open, with its row in `signoff/pending`:
-
-- 29 slew pins at FF and 12 at SS on `u_result_chain/net10651`
-  (electrical). On run 15's layout the changed ECO session made 10 driver
-  swaps and split three nets, this one among them; the new route of that
-  trial did not run.
+Every sign-off check passes on the ECO's layout: routing, drc (120 of the
+die's 600 windows), lvs, slack (setup +17.4 ps at SS, hold +3.6 ps at FF, in
+func and shift), electrical, clocks (clock-pin slew 54.6 ps at TT, port
+registers within their window), power (75.8 mW on the workload's convolution
+window) and IR drop (15.5 mV on VDD and 16.9 mV on VSS, 2.21% and 2.42%),
+rtl, gatesim, mutants, bench, coverage, equiv and crossings. The own checks
+pass: routed core_clk insertion 277.1 to 346.1 ps and 68.9 ps of skew
+(against 350 and 80), SLVT 16.0%, the Liberty check (1,547 arcs at each
+corner within 4.90 ps), the abutment check (66 chain pairs), and the scan,
+four-state, reset-alignment, floorplan and feed-point checks.
 
 Known weaknesses:
 
-- The bench takes 156 s in all (run 12), against the 40 s aimed at when it
-  was planned. Two runs (tracks, saturate) need over a million cycles each.
+- The bench takes 96 s in all (run 16), against the 40 s aimed at
+  when it was planned. Two runs (tracks, saturate) need over a million
+  cycles each.
 - Four mutants survive the mutant check. Each is shown equivalent in
   runs/mutants04.rst, since none changes an output.
 - The Liberty views are nominal: write_timing_model leaves the block's OCV
   derates out, and the chip applies its own (doc/integration.rst).
-- Timing of paths through the SRAMs rests on their typical views.
-- The ECO's metal branch (hold buffers, load splits or a clock-driver copy,
-  then a new detailed route of the whole block) adds about 70 minutes to a
-  run, and a whole new route moves every wire, so the ECO's own judgement
-  rests on the wires before it.
-- Setup fell from +17.7 ps (run 13) to +4.6 ps (run 15), and hold is
-  +4.9 ps at FF. The cause of the setup loss was not traced.
+- Timing of paths through the SRAMs rests on their typical views, and the
+  SRAMs' power on their typical Liberty and the specification's figures.
+- Any ECO edit (hold buffers, a load split or a clock-driver copy) brings a
+  new detailed route of the whole block, about 50 minutes, and the new wires
+  move slack by a few picoseconds from what the ECO judged; the ECO keeps
+  margins of 10 ps in setup and 5 ps in hold for that.
+- Routed core_clk insertion reaches 346.1 ps at SS against the limit of
+  350 ps.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0` on commit 18486c2, which records run 12, a
+layout that was not signed off (`runs/run12_designed_tree.rst`).
 
 ## Targets and results
 
+The figures come from run 16 unless a row names another run
+(`runs/run16_window_grid_hold.rst`).
+
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: electrical failed; 26 checks passed | run 15 |
-| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +44.0 ps (TNS 0) | run 15 |
-| setup at sign-off, SS, func and shift | no violation | +4.6 ps | run 15 |
-| hold at sign-off, FF | no violation | +4.9 ps | run 15 |
-| slew at sign-off | at most 320 ps | 29 pins over at FF and 12 at SS, worst 335.4 ps (not met) | run 15 |
-| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 | run 15, signoff bench |
-| die area | at most 58,331 um2 | 58,330.4 um2 (294.732 x 197.910 um), outline frozen with the RTL | run 15 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | run 16 |
+| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +47.7 ps | run 16 |
+| setup at sign-off, SS, func and shift | no violation | +17.4 ps | run 16 |
+| hold at sign-off, FF, func and shift | no violation | +3.6 ps | run 16 |
+| slew, capacitance at sign-off | at most 320 ps, Liberty limits | no violation (13 of 13 items) | run 16 |
+| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 | run 16, signoff bench |
+| die area | at most 58,331 um2 | 58,330.4 um2 (294.732 x 197.910 um), outline frozen with the RTL | run 16 |
 | starting utilization | 53% | 53.04% of the frozen outline | run 13 |
-| core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 15 |
-| cells, synthesized | about 50,000 planned | 124,613 (the specification corrects the plan) | run 15 |
-| SLVT share of cells | at most 28% | 15.9% of 129,914 cells, final | run 15, own script |
-| clock insertion delay at SS, core_clk | at most 350 ps | 284.2 to 333.3 ps after the tree, 264.6 to 332.5 ps routed | run 15, own script |
-| clock skew, core_clk, registers and SRAM pins | at most 80 ps | 49.1 ps after the tree, 67.9 ps routed (flops alone 53.0 ps) | run 15, own script |
-| fab_clk insertion, skew | 350 ps, 80 ps | 77.1 to 81.5 ps, 4.3 ps routed | run 15, own script |
-| clock-pin slew at TT, port register skew | 60 ps, 47.15 ps | both pass | run 15, signoff clocks |
-| scan chains | 16, no clock mixing, shift intact | chains start and end at their ports, `make scan-sim` passes on the final layout | run 15 |
-| no unknown control output after reset (four-state) | none | `make xcheck` passes | run 15 |
-| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 15 |
-| gate-level simulation | every bench run passes | passes on the synthesized and final netlists (24 items) | run 15, signoff gatesim |
-| RTL against netlist, register by register | every register | pass | run 15, signoff rtl |
+| core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 16 |
+| cells, synthesized | about 50,000 planned | 124,613 (the specification corrects the plan) | run 16 |
+| SLVT share of cells | at most 28% | 16.0% of 129,842 cells, final | run 16, own script |
+| clock insertion delay at SS, core_clk | at most 350 ps | 289.9 to 345.6 ps after the tree, 277.1 to 346.1 ps routed | run 16, own script |
+| clock skew, core_clk, registers and SRAM pins | at most 80 ps | 55.8 ps after the tree, 68.9 ps routed (flops alone 58.8 ps) | run 16, own script |
+| fab_clk insertion, skew | 350 ps, 80 ps | 110.2 to 113.8 ps after the tree, 90.7 to 94.6 ps routed, skew 4.0 ps | run 16, own script |
+| clock-pin slew at TT, port register skew | 60 ps, 47.15 ps | 54.6 ps at TT; port registers within 19.0 ps at SS | run 16, signoff clocks |
+| scan chains | 16, no clock mixing, shift intact | chains start and end at their ports, `make scan-sim` passes on the final layout | run 16 |
+| no unknown control output after reset (four-state) | none | `make xcheck` passes | run 16 |
+| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 16 |
+| gate-level simulation | every bench run passes | passes on the synthesized and final netlists (24 items) | run 16, signoff gatesim |
+| RTL against netlist, register by register | every register | pass (48 of 55,805 compare points on 20,000 random cycles) | run 16, signoff rtl |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; the 4 survivors are shown equivalent | mutants 04 |
-| coverage, lines and branches | 90% | pass | run 15 |
-| global route | no overflow | none, 1,179,404 um | run 15 |
-| detailed route | no violation | 0 after 7 iterations, 71 min at 8 threads, peak 39.0 GB; the ECO's route 0 after 7, 60 min | run 15 |
-| DRC, LVS, routing rules on the signed-off layout | pass | pass on the ECO's layout (drc on 120 of 600 windows) | run 15 |
-| power, static IR drop | pass; power 71.2 mW, IR drop 18.7 mV on VDD and 20.7 mV on VSS (2.68% and 2.96%) against 3% | run 15 |
-| hand-off views | Liberty arcs within 10 ps, chain pins abutted at zero offset | both pass: 1,547 arcs at each corner within 4.40 ps (SS), 3.45 ps (TT) and 2.70 ps (FF); 66 chain pairs abutted | run 15 layout, own scripts |
-| timing ECO on the routed database | last violations fixed | one clock pin moved to a copy of its driver, 5 hold buffers, new route; the slew net was not split (within the limit before the new route) | run 15 |
+| coverage, lines and branches | 90% | pass | run 16 |
+| global route | no overflow | none, 1,177,022 um | run 16 |
+| detailed route | no violation | 0 after 7 iterations, 61 min at 8 threads, peak 38.2 GB; the ECO's route 0 after 7, 46 min | run 16 |
+| DRC, LVS, routing rules on the signed-off layout | pass | pass on the ECO's layout (drc on 120 of 600 windows) | run 16 |
+| power on the workload's convolution window | reported | 75.8 mW (SRAM macros 43.5, clock 12.0, registers 10.0, logic 10.3) | run 16 |
+| static IR drop per rail | at most 3% (21 mV) | 15.5 mV (2.21%) on VDD, 16.9 mV (2.42%) on VSS | run 16 |
+| hand-off views | Liberty arcs within 10 ps, chain pins abutted at zero offset | both pass: 1,547 arcs at each corner within 4.90 ps (SS), 3.89 ps (TT) and 3.13 ps (FF); 66 chain pairs abutted | run 16 layout, own scripts |
+| timing ECO on the routed database | last violations fixed | 9 swaps to SL (6 for setup, 3 for slew), one 101-load net split, 21 hold buffers, new route of the whole block | run 16 |
 
 ## Layout of the repository
 
@@ -137,7 +122,7 @@ required: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and the four-state check beside synthesis through placement, then the flow checks, `signoff run --early`, the floorplan, feed-point, SLVT and reset-alignment checks and the scan shift simulation, each with its fault case |
 | `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`, the views and their Liberty and abutment checks among them) and `signoff run` with every check in both modes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make eco` | the timing ECO on the routed database as the `eco` variant, with the flow's final SPEF: threshold-voltage swaps, which keep every wire, and where hold or slew is still missed, hold buffers or a buffer for a net's farther loads and a new detailed route from the guides (`flow/eco.tcl`, `flow/eco_route.tcl`). `make signoff` judges its layout, and `SIGNOFF_LAYOUT=base` the flow's own |
+| `make eco` | the timing ECO on the routed database as the `eco` variant, with the flow's final SPEF: threshold-voltage swaps to +10 ps of setup and to a slew of 288 ps, which keep every wire; where hold is short of +5 ps, or slew is still over 288 ps, hold buffers or a buffer for a net's farther loads, and then a new detailed route of the whole block from the guides (`flow/eco.tcl`, `flow/eco_route.tcl`). `make signoff` judges its layout, and `SIGNOFF_LAYOUT=base` the flow's own |
 | `make views` | the hand-off views of the layout that sign-off judges (`FINAL_ODB`, which follows `SIGNOFF_LAYOUT`, by default the ECO's) in `build/views`: GDS, LEF abstract, database, netlist, SPEF and Liberty at SS, TT and FF, SDC for func and shift |
 | `make liberty-check`, `make abutment-check` | each Liberty view's port arcs against the block's own timing within 10 ps, and two abstracts abutted at the die width with every chain pin on its partner; each has a `-fault` target that must see it fail |
 | `make port-insertion` | clock insertion from the clock pins to the port registers at SS, TT and FF on `FINAL_ODB` (the layout that sign-off judges), for the integration notes; `port-insertion-fault` must see it fail |
