@@ -10,19 +10,16 @@ core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
 ![Standard cells of run 16 coloured by unit, SRAM macros outlined (make layout-png-units)](runs/units_run16.png)
 
-The block is **signed off**: `signoff run` gave SIGNOFF PASS on the timing
-ECO's layout in run 16, with 27 checks passed and an empty pending list. Run 16
-is `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of bbfb850, whose
-ECO was then run again at commit 79f8ebc on the same routed base layout; the
-flow inputs of the two commits differ only in the ECO script and a comment,
-so `make signoff` on 79f8ebc should make this layout at 8 threads; that whole
-run from a clean checkout of 79f8ebc was not made. The run is
-recorded in `runs/run16_window_grid_hold.rst`, with its sign-off lines in
-`runs/run16_signoff.txt` and the routed layout in `runs/final_run16.png`.
+The block is **not signed off**. Sign-off is one `make signoff` run from a
+clean checkout that gives SIGNOFF PASS with the project's own checks passing,
+and no such run of this commit has been made. The figures below are of run 16
+(`runs/run16_window_grid_hold.rst`), whose layout was judged SIGNOFF PASS but
+was made by the flow of bbfb850 and the ECO of 79f8ebc in one clone, with the
+ECO, `signoff run` and the own checks started as separate steps.
 
 ## Status
 
-Every sign-off check passes on the ECO's layout: routing, drc (120 of the
+On run 16's ECO layout every sign-off check passes: routing, drc (120 of the
 die's 600 windows), lvs, slack (setup +17.4 ps at SS, hold +3.6 ps at FF, in
 func and shift), electrical, clocks (clock-pin slew 54.6 ps at TT, port
 registers within their window), power (75.8 mW on the workload's convolution
@@ -63,7 +60,7 @@ The figures come from run 16 unless a row names another run
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | run 16 |
+| sign-off verdict | SIGNOFF PASS from one whole `make signoff` | not yet given by a whole run; run 16's layout, judged in separate steps, SIGNOFF PASS with 27 checks passed | run 16 |
 | core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +47.7 ps | run 16 |
 | setup at sign-off, SS, func and shift | no violation | +17.4 ps | run 16 |
 | hold at sign-off, FF, func and shift | no violation | +3.6 ps | run 16 |
