@@ -175,7 +175,7 @@ A record crosses from the east end of one instance to the west end of the
 next, so the latency of the chain's port registers decides how well two
 neighbours balance. ``make port-insertion`` measures it at SS, TT and FF on the
 routed database with its extracted SPEF, one corner a session. The figures
-below are from run 16's layout (the timing ECO's, routed to 0 violations).
+below are from run 17's layout (the timing ECO's, routed to 0 violations).
 
 The measurement uses OpenSTA in openroad, with the ASAP7 LVT and SLVT Liberty
 of each corner, the typical SRAM views at every corner, the flow's final SDC,
@@ -190,7 +190,7 @@ FF on core_clk, and 15.2, 11.1 and 8.6 ps on fab_clk.
 * The east end is the 71 registers that capture ``chain_out_ready``, with the
   65 that drive ``chain_out_valid`` and ``chain_out_data`` among them.
 
-.. list-table:: Clock insertion from the pin in ps, min to max (mean), run 16
+.. list-table:: Clock insertion from the pin in ps, min to max (mean), run 17
    :header-rows: 1
 
    * - corner
@@ -200,35 +200,35 @@ FF on core_clk, and 15.2, 11.1 and 8.6 ps on fab_clk.
      - every core_clk register and SRAM (17,934)
      - fab_clk registers (97)
    * - SS
-     - 300.9 to 312.8 (310.7)
-     - 299.9 to 306.6 (301.0)
-     - 301.0 to 311.7 (305.7)
-     - 277.1 to 346.1 (308.6)
-     - 90.7 to 94.6 (92.3)
+     - 300.9 to 313.1 (310.8)
+     - 299.4 to 306.3 (300.5)
+     - 300.7 to 312.1 (305.5)
+     - 277.3 to 345.8 (308.2)
+     - 90.6 to 94.6 (92.4)
    * - TT
-     - 240.2 to 252.2 (250.0)
-     - 241.3 to 247.4 (242.4)
-     - 240.3 to 250.7 (244.6)
-     - 222.8 to 279.3 (247.4)
-     - 68.4 to 72.0 (69.9)
+     - 240.2 to 252.4 (250.1)
+     - 240.7 to 247.0 (241.9)
+     - 240.0 to 251.1 (244.5)
+     - 222.8 to 279.0 (247.0)
+     - 68.4 to 71.9 (69.9)
    * - FF
-     - 208.3 to 220.9 (218.5)
-     - 211.1 to 216.9 (212.2)
-     - 208.5 to 219.3 (212.8)
-     - 194.5 to 246.1 (215.9)
+     - 208.4 to 221.2 (218.7)
+     - 210.5 to 216.5 (211.6)
+     - 208.2 to 219.7 (212.7)
+     - 194.5 to 245.0 (215.5)
      - 56.1 to 59.6 (57.6)
 
 With the same latency at both ``core_clk`` pins, the west end of the receiving
-instance sees the clock 9.7 ps later on average than the east end of the
+instance sees the clock 10.3 ps later on average than the east end of the
 sender at SS. On ``chain_out_data`` that gives setup margin and costs hold:
-up to 12.9 ps of hold between the earliest launch and the latest capture, and
-up to 5.7 ps of setup between the latest launch and the earliest capture. On
-``chain_in_ready`` it is the other way round. At FF the figures are 6.3, 9.8
-and 8.6 ps.
+up to 13.7 ps of hold between the earliest launch and the latest capture, and
+up to 5.4 ps of setup between the latest launch and the earliest capture. On
+``chain_in_ready`` it is the other way round. At FF the figures are 7.1, 10.7
+and 8.1 ps.
 
 The chip must deliver ``core_clk`` to the six pins with equal latency, and
 any difference between them adds to the figures above. The block's insertion
-limit of 350 ps at SS is met, with the latest register at 346.1 ps.
+limit of 350 ps at SS is met, with the latest register at 345.8 ps.
 ``fab_clk`` has no path between instances.
 
 Resets
@@ -280,7 +280,7 @@ everything above the M8 crossings belong to the chip.
 Power
 -----
 
-Run 16 gives 75.8 mW for one instance. The sign-off power check took the
+Run 17 gives 75.8 mW for one instance. The sign-off power check took the
 activity of the bench's workload run (``test=workload``) on the final
 netlist, from its first patch beat to its last record (76,512 to 332,818 ns),
 in which the engine convolves 15 blobs back to back at 18,120 core cycles a
@@ -290,7 +290,7 @@ window, in which the MAC lanes' clocks are off, is left out. Parasitics are
 extracted, at the typical corner and 0.7 V. The simulation has no cell
 delays, so glitch power is left out.
 
-.. list-table:: Power of one instance, run 16 (sign-off figures)
+.. list-table:: Power of one instance, run 17 (sign-off figures)
    :header-rows: 1
 
    * - part
@@ -322,7 +322,7 @@ from its supply to the M8 crossings, adds to it and is budgeted by the chip.
 Sign-off's static analysis, at the power above and with each rail fed at its
 270 assumed crossings, gives:
 
-.. list-table:: Static IR drop, run 16
+.. list-table:: Static IR drop, run 17
    :header-rows: 1
 
    * - rail

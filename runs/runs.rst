@@ -235,3 +235,12 @@ where a row says after the tree.
      - 0 after 7 iterations (61 min, peak 38.2 GB), second ECO route 0 after 7 (46 min); signoff routing, drc and lvs pass
      - 18,383.2 (129,842 cells) final
      - run16_window_grid_hold.rst
+   * - 17
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 1e8b6c7, in one recipe with no step by hand: flow, timing ECO (3 slew swaps, 2 load splits, 27 hold buffers, new route of the whole block), own checks and sign-off; SIGNOFF PASS, 27 checks
+     - +47.7 placed, +3.4 after the tree, +4.9 after global-route repair, +4.5 at sign-off
+     - 0
+     - +7.4 after the tree (2,751 hold buffers), +4.1 after global-route repair (1,561 hold buffers), +4.7 at sign-off (FF)
+     - none (1,177,016 um)
+     - 0 after 7 iterations (55 min, peak 38.2 GB), ECO route 0 after 7 (55 min); signoff routing, drc and lvs pass
+     - 18,383.6 (129,847 cells) final
+     - run17_clean_signoff.rst

@@ -8,33 +8,45 @@ sums each track's embeddings and classifies the track when it leaves the belt.
 Its 64-bit records join a chain that runs through six abutted instances. The
 core clock is 1.06 GHz (943 ps at SS), and the block holds nine SRAM macros.
 
-![Standard cells of run 16 coloured by unit, SRAM macros outlined (make layout-png-units)](runs/units_run16.png)
+![Standard cells of run 17 coloured by unit, SRAM macros outlined (make layout-png-units)](runs/units_run17.png)
 
-The block is **not signed off**. Sign-off is one `make signoff` run from a
-clean checkout that gives SIGNOFF PASS with the project's own checks passing,
-and no such run of this commit has been made. The figures below are of run 16
-(`runs/run16_window_grid_hold.rst`), whose layout was judged SIGNOFF PASS but
-was made by the flow of bbfb850 and the ECO of 79f8ebc in one clone, with the
-ECO, `signoff run` and the own checks started as separate steps.
+The block is **signed off**. Run 17, `make signoff SIGNOFF_FLAGS=--record` on
+a clean checkout of 1e8b6c7 with an empty HOME, built the block from its
+sources to GDS, ran the timing ECO and its new route, the project's own
+checks and `signoff run` in one recipe, and gave SIGNOFF PASS with 27 checks
+passed, an empty pending list and every own check passing. The RTL,
+constraints, flow and ECO scripts of 1e8b6c7 are those of this commit. The
+run is recorded in `runs/run17_clean_signoff.rst`, with its verdict lines in
+`runs/run17_signoff.txt` and the routed layout in `runs/final_run17.png`.
 
 ## Status
 
-On run 16's ECO layout every sign-off check passes: routing, drc (120 of the
-die's 600 windows), lvs, slack (setup +17.4 ps at SS, hold +3.6 ps at FF, in
-func and shift), electrical, clocks (clock-pin slew 54.6 ps at TT, port
-registers within their window), power (75.8 mW on the workload's convolution
-window) and IR drop (15.5 mV on VDD and 16.9 mV on VSS, 2.21% and 2.42%),
-rtl, gatesim, mutants, bench, coverage, equiv and crossings. The own checks
-pass: routed core_clk insertion 277.1 to 346.1 ps and 68.9 ps of skew
-(against 350 and 80), SLVT 16.0%, the Liberty check (1,547 arcs at each
-corner within 4.90 ps), the abutment check (66 chain pairs), and the scan,
-four-state, reset-alignment, floorplan and feed-point checks.
+Every sign-off check passes on the ECO's layout: routing, drc (120 of the
+die's 600 windows), lvs, slack (setup +4.5 ps at SS, hold +4.7 ps at FF, in
+func and shift), electrical (worst slew 315.4 ps at FF against 320), clocks
+(clock-pin slew 51.5 ps at TT, port registers within their window), power
+(75.8 mW on the workload's convolution window) and IR drop (15.5 mV on VDD
+and 16.9 mV on VSS, 2.21% and 2.42%), rtl, gatesim, mutants, bench,
+coverage, equiv and crossings. The own checks pass: routed core_clk
+insertion 277.3 to 345.8 ps and 68.6 ps of skew (against 350 and 80), SLVT
+16.0%, the Liberty check (1,547 arcs at each corner within 4.78 ps), the
+abutment check (66 chain pairs), and the scan, four-state,
+reset-alignment, floorplan and feed-point checks.
 
 Known weaknesses:
 
-- The bench takes 96 s in all (run 16), against the 40 s aimed at
-  when it was planned. Two runs (tracks, saturate) need over a million
-  cycles each.
+- Setup closes with 4.5 ps at SS, on `chain_out_ready` into the output
+  register, one of the chain ports whose 300 ps budget sits inside the
+  block. The timing ECO aims its swaps at +10 ps; it read +10.7 ps, swapped
+  nothing for setup, and sign-off read +4.5 ps after the new route of the
+  whole block.
+- The flow is not repeatable bit for bit at 8 threads from the clock tree
+  stage on: two runs of the same flow inputs gave equal netlists and placed
+  databases and slightly different trees and routes (runs 16 and 17). Only
+  a whole run's own layout is signed off.
+- The bench takes 96 to 129 s in all (runs 16 and 17), against the 40 s
+  aimed at when it was planned. Two runs (tracks, saturate) need over a
+  million cycles each.
 - Four mutants survive the mutant check. Each is shown equivalent in
   runs/mutants04.rst, since none changes an output.
 - The Liberty views are nominal: write_timing_model leaves the block's OCV
@@ -42,11 +54,13 @@ Known weaknesses:
 - Timing of paths through the SRAMs rests on their typical views, and the
   SRAMs' power on their typical Liberty and the specification's figures.
 - Any ECO edit (hold buffers, a load split or a clock-driver copy) brings a
-  new detailed route of the whole block, about 50 minutes, and the new wires
+  new detailed route of the whole block, about 55 minutes, and the new wires
   move slack by a few picoseconds from what the ECO judged; the ECO keeps
   margins of 10 ps in setup and 5 ps in hold for that.
-- Routed core_clk insertion reaches 346.1 ps at SS against the limit of
+- Routed core_clk insertion reaches 345.8 ps at SS against the limit of
   350 ps.
+- drc runs on 120 of the die's 600 windows, as the sign-off command samples
+  them, and `signoff run --release` has not been run.
 
 ## Release 1.0
 
@@ -55,40 +69,40 @@ layout that was not signed off (`runs/run12_designed_tree.rst`).
 
 ## Targets and results
 
-The figures come from run 16 unless a row names another run
-(`runs/run16_window_grid_hold.rst`).
+The figures come from run 17 unless a row names another run
+(`runs/run17_clean_signoff.rst`).
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS from one whole `make signoff` | not yet given by a whole run; run 16's layout, judged in separate steps, SIGNOFF PASS with 27 checks passed | run 16 |
-| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +47.7 ps | run 16 |
-| setup at sign-off, SS, func and shift | no violation | +17.4 ps | run 16 |
-| hold at sign-off, FF, func and shift | no violation | +3.6 ps | run 16 |
-| slew, capacitance at sign-off | at most 320 ps, Liberty limits | no violation (13 of 13 items) | run 16 |
-| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 | run 16, signoff bench |
-| die area | at most 58,331 um2 | 58,330.4 um2 (294.732 x 197.910 um), outline frozen with the RTL | run 16 |
+| sign-off verdict | SIGNOFF PASS from one whole `make signoff` | SIGNOFF PASS, 27 checks passed, in one `make signoff` on a clean checkout of 1e8b6c7 | run 17 |
+| core clock at SS, placed, with scan, clock gates, 5% OCV and 28 ps uncertainty | WNS -47 ps or better before routing | +47.7 ps | run 17 |
+| setup at sign-off, SS, func and shift | no violation | +4.5 ps | run 17 |
+| hold at sign-off, FF, func and shift | no violation | +4.7 ps | run 17 |
+| slew, capacitance at sign-off | at most 320 ps, Liberty limits | no violation (13 of 13 items), worst slew 315.4 ps at FF | run 17 |
+| mean core cycles a patch (FIGURE patch_cycles) | at most 20,703 | 18,120 | run 17, signoff bench |
+| die area | at most 58,331 um2 | 58,330.4 um2 (294.732 x 197.910 um), outline frozen with the RTL | run 17 |
 | starting utilization | 53% | 53.04% of the frozen outline | run 13 |
-| core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 16 |
-| cells, synthesized | about 50,000 planned | 124,613 (the specification corrects the plan) | run 16 |
-| SLVT share of cells | at most 28% | 16.0% of 129,842 cells, final | run 16, own script |
-| clock insertion delay at SS, core_clk | at most 350 ps | 289.9 to 345.6 ps after the tree, 277.1 to 346.1 ps routed | run 16, own script |
-| clock skew, core_clk, registers and SRAM pins | at most 80 ps | 55.8 ps after the tree, 68.9 ps routed (flops alone 58.8 ps) | run 16, own script |
-| fab_clk insertion, skew | 350 ps, 80 ps | 110.2 to 113.8 ps after the tree, 90.7 to 94.6 ps routed, skew 4.0 ps | run 16, own script |
-| clock-pin slew at TT, port register skew | 60 ps, 47.15 ps | 54.6 ps at TT; port registers within 19.0 ps at SS | run 16, signoff clocks |
-| scan chains | 16, no clock mixing, shift intact | chains start and end at their ports, `make scan-sim` passes on the final layout | run 16 |
-| no unknown control output after reset (four-state) | none | `make xcheck` passes | run 16 |
-| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 16 |
-| gate-level simulation | every bench run passes | passes on the synthesized and final netlists (24 items) | run 16, signoff gatesim |
-| RTL against netlist, register by register | every register | pass (48 of 55,805 compare points on 20,000 random cycles) | run 16, signoff rtl |
+| core aspect (width / height) | 1.5 | 1.5001 (290.412 x 193.590 um) | run 17 |
+| cells, synthesized | about 50,000 planned | 124,613 (the specification corrects the plan) | run 17 |
+| SLVT share of cells | at most 28% | 16.0% of 129,847 cells, final | run 17, own script |
+| clock insertion delay at SS, core_clk | at most 350 ps | 289.9 to 345.6 ps after the tree, 277.3 to 345.8 ps routed | run 17, own script |
+| clock skew, core_clk, registers and SRAM pins | at most 80 ps | 55.8 ps after the tree, 68.6 ps routed (flops alone 59.1 ps) | run 17, own script |
+| fab_clk insertion, skew | 350 ps, 80 ps | 110.2 to 113.8 ps after the tree, 90.6 to 94.6 ps routed, skew 4.0 ps | run 17, own script |
+| clock-pin slew at TT, port register skew | 60 ps, 47.15 ps | 51.5 ps at TT; port registers within 19.5 ps at SS | run 17, signoff clocks |
+| scan chains | 16, no clock mixing, shift intact | chains start and end at their ports, `make scan-sim` passes on the final layout | run 17 |
+| no unknown control output after reset (four-state) | none | `make xcheck` passes | run 17 |
+| reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 17 |
+| gate-level simulation | every bench run passes | passes on the synthesized and final netlists (24 items) | run 17, signoff gatesim |
+| RTL against netlist, register by register | every register | pass (48 of 55,805 compare points on 20,000 random cycles) | run 17, signoff rtl |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; the 4 survivors are shown equivalent | mutants 04 |
-| coverage, lines and branches | 90% | pass | run 16 |
-| global route | no overflow | none, 1,177,022 um | run 16 |
-| detailed route | no violation | 0 after 7 iterations, 61 min at 8 threads, peak 38.2 GB; the ECO's route 0 after 7, 46 min | run 16 |
-| DRC, LVS, routing rules on the signed-off layout | pass | pass on the ECO's layout (drc on 120 of 600 windows) | run 16 |
-| power on the workload's convolution window | reported | 75.8 mW (SRAM macros 43.5, clock 12.0, registers 10.0, logic 10.3) | run 16 |
-| static IR drop per rail | at most 3% (21 mV) | 15.5 mV (2.21%) on VDD, 16.9 mV (2.42%) on VSS | run 16 |
-| hand-off views | Liberty arcs within 10 ps, chain pins abutted at zero offset | both pass: 1,547 arcs at each corner within 4.90 ps (SS), 3.89 ps (TT) and 3.13 ps (FF); 66 chain pairs abutted | run 16 layout, own scripts |
-| timing ECO on the routed database | last violations fixed | 9 swaps to SL (6 for setup, 3 for slew), one 101-load net split, 21 hold buffers, new route of the whole block | run 16 |
+| coverage, lines and branches | 90% | pass (lines 99.2%, branches 98.1%) | run 17 |
+| global route | no overflow | none, 1,177,016 um | run 17 |
+| detailed route | no violation | 0 after 7 iterations, 55 min at 8 threads, peak 38.2 GB; the ECO's route 0 after 7, 55 min | run 17 |
+| DRC, LVS, routing rules on the signed-off layout | pass | pass on the ECO's layout (drc on 120 of 600 windows) | run 17 |
+| power on the workload's convolution window | reported | 75.8 mW (SRAM macros 43.5, clock 12.0, registers 10.0, logic 10.3) | run 17 |
+| static IR drop per rail | at most 3% (21 mV) | 15.5 mV (2.21%) on VDD, 16.9 mV (2.42%) on VSS | run 17 |
+| hand-off views | Liberty arcs within 10 ps, chain pins abutted at zero offset | both pass: 1,547 arcs at each corner within 4.78 ps (SS), 3.83 ps (TT) and 3.09 ps (FF); 66 chain pairs abutted | run 17, own scripts |
+| timing ECO on the routed database | last violations fixed | 3 swaps to SL for slew, two nets split (101 and 38 loads), 27 hold buffers, new route of the whole block | run 17 |
 
 ## Layout of the repository
 
