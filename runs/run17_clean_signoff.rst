@@ -115,8 +115,16 @@ against +9.0 and +0.1 ps in run 16). The flow is therefore not repeatable
 bit for bit at 8 threads from the clock tree stage on, and the signed-off
 layout is this run's.
 
+Release bars
+------------
+
+``signoff run signoff/cromarty_mtc.toml -D layout=eco --release --out
+build/signoff_release`` then ran in the same clone on the same layout, from
+01:04 to 01:56, beside a CI run of .ci/run: SIGNOFF PASS, 28 passed. Its
+record check found the 14 figures of runs/signoff.csv equal to those
+measured, with none missing on either side. Its lines are in runs/run17_release.txt.
+
 Not run
 -------
 
 * drc on the other 480 windows of the die.
-* ``signoff run --release``.

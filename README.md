@@ -18,6 +18,8 @@ passed, an empty pending list and every own check passing. The RTL,
 constraints, flow and ECO scripts of 1e8b6c7 are those of this commit. The
 run is recorded in `runs/run17_clean_signoff.rst`, with its verdict lines in
 `runs/run17_signoff.txt` and the routed layout in `runs/final_run17.png`.
+`signoff run --release` on the same layout then also gave SIGNOFF PASS, 28
+checks passed, with the 14 recorded figures matching (`runs/run17_release.txt`).
 
 ## Status
 
@@ -60,7 +62,7 @@ Known weaknesses:
 - Routed core_clk insertion reaches 345.8 ps at SS against the limit of
   350 ps.
 - drc runs on 120 of the die's 600 windows, as the sign-off command samples
-  them, and `signoff run --release` has not been run.
+  them.
 
 ## Release 1.0
 
