@@ -25,6 +25,8 @@ rtl_checks() {
   local result=0
   step xcheck make xcheck || result=1
   step xcheck_fault make xcheck-fault || result=1
+  step xbench make xbench || result=1
+  step xbench_fault make xbench-fault || result=1
   return $result
 }
 

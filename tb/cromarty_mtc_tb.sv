@@ -1,3 +1,7 @@
+// Self-checking bench of cromarty_mtc, driven by the case files of tests/cases.
+// It runs under Verilator for sign-off and under Icarus Verilog in four states
+// (make xbench), so every variable is declared before its first use and
+// functions take inputs only.
 module cromarty_mtc_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -156,35 +160,10 @@ module cromarty_mtc_tb;
   int misses = 0;
   bit finished = 1'b0;
 
-  function automatic void miss(input string message);
-    misses++;
-    $display("%t BENCH MISS [%s command %0d]: %s", $realtime, test_name, pc, message);
-    if (misses >= 20)
-      finish_run();
-  endfunction
-
-  function automatic void finish_run();
-    if (finished)
-      return;
-    finished = 1'b1;
-    if (misses == 0) begin
-      $display("core cycles %0d, %0d local records and %0d passing records checked", core_cycle, record_next,
-               pass_next);
-      $display("BENCH PASS");
-      $finish;
-      return;
-    end
-    $display("state: core cycle %0d, beats %0d, stream queue %0d, local records %0d of %0d, passing %0d sent %0d of %0d",
-             core_cycle, beats_taken, stream_queue.size(), record_next, record_count, pass_next, pass_sent, pass_queued);
-    $display("BENCH FAIL: %0d misses in %s", misses, test_name);
-    $error("testbench found %0d misses", misses);
-    $finish;
-  endfunction
-
   // RANDOM NUMBERS
   int unsigned seed = 1;
 
-  function automatic int unsigned next_random(inout int unsigned state);
+  function automatic int unsigned next_random(input int unsigned state);
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
@@ -310,6 +289,10 @@ module cromarty_mtc_tb;
 
   // PORTS IN RESET
   always @(posedge core_clk) begin
+    if (core_seen && core_active() && $isunknown(patch_ready))
+      miss("patch_ready unknown");
+    if (chain_seen && chain_active() && ($isunknown(chain_in_ready) || $isunknown(chain_out_valid)))
+      miss($sformatf("chain_in_ready %b, chain_out_valid %b", chain_in_ready, chain_out_valid));
     if (core_quiet() && patch_ready)
       miss("patch_ready high during core reset");
     if (chain_quiet() && chain_in_ready)
@@ -426,7 +409,8 @@ module cromarty_mtc_tb;
         stream_length = int'(case_mem[SECTION_PACKETS + stream_packet][111:96]);
       end
       if (stream_packet >= 0 && !patch_valid) begin
-        if (int'(next_random(stream_random) % 100) >= stream_gap) begin
+        stream_random = next_random(stream_random);
+        if (int'(stream_random % 100) >= stream_gap) begin
           patch_valid = 1'b1;
           patch_data = stream_word(stream_packet, stream_beat);
           patch_last = stream_beat == stream_length - 1;
@@ -464,7 +448,8 @@ module cromarty_mtc_tb;
         chain_in_valid = 1'b0;
       end
       if (!chain_in_valid && pass_sent < pass_queued) begin
-        if (int'(next_random(chain_in_random) % 100) < chain_in_percent) begin
+        chain_in_random = next_random(chain_in_random);
+        if (int'(chain_in_random % 100) < chain_in_percent) begin
           chain_in_valid = 1'b1;
           chain_in_data = pass_mem[pass_sent];
         end
@@ -484,6 +469,9 @@ module cromarty_mtc_tb;
   function automatic void deliver(input logic [63:0] data);
     int k;
     last_delivery = core_cycle;
+    // In a four-state simulator an unknown bit fails every comparison below as well.
+    if ($isunknown(data))
+      miss($sformatf("record with unknown bits delivered: %016h", data));
     if (data[2:0] != 3'b000) begin
       k = pass_next;
       while (k < pass_sent && pass_mem[k] != data && pass_optional[k])
@@ -533,7 +521,8 @@ module cromarty_mtc_tb;
   end
 
   always @(negedge core_clk) begin
-    chain_out_ready = int'(next_random(chain_out_random) % 100) < chain_out_percent;
+    chain_out_random = next_random(chain_out_random);
+    chain_out_ready = int'(chain_out_random % 100) < chain_out_percent;
   end
 
   function automatic void chain_reset_losses();
@@ -550,6 +539,31 @@ module cromarty_mtc_tb;
       if (!pass_optional[k])
         count++;
     return count;
+  endfunction
+
+  function automatic void miss(input string message);
+    misses++;
+    $display("%t BENCH MISS [%s command %0d]: %s", $realtime, test_name, pc, message);
+    if (misses >= 20)
+      finish_run();
+  endfunction
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (misses == 0) begin
+      $display("core cycles %0d, %0d local records and %0d passing records checked", core_cycle, record_next,
+               pass_next);
+      $display("BENCH PASS");
+      $finish;
+      return;
+    end
+    $display("state: core cycle %0d, beats %0d, stream queue %0d, local records %0d of %0d, passing %0d sent %0d of %0d",
+             core_cycle, beats_taken, stream_queue.size(), record_next, record_count, pass_next, pass_sent, pass_queued);
+    $display("BENCH FAIL: %0d misses in %s", misses, test_name);
+    $error("testbench found %0d misses", misses);
+    $finish;
   endfunction
 
   // AHB MASTER
@@ -659,6 +673,9 @@ module cromarty_mtc_tb;
       miss($sformatf("%s %04h size %0d: response %s, expected %s", ahb_op_write[k] ? "write" : "read",
                      ahb_op_address[k], ahb_op_size[k], response == RESP_ERROR ? "ERROR" : "OKAY",
                      ahb_op_expect[k] == RESP_ERROR ? "ERROR" : "OKAY"));
+    else if (!ahb_op_write[k] && response == RESP_OKAY && $isunknown(ahb_op_seen[k] & ahb_op_mask[k]))
+      miss($sformatf("read %04h: unknown bits under mask %08h, seen %08h", ahb_op_address[k], ahb_op_mask[k],
+                     ahb_op_seen[k]));
     else if (!ahb_op_write[k] && response == RESP_OKAY && (ahb_op_seen[k] & ahb_op_mask[k]) != ahb_op_rdata[k])
       miss($sformatf("read %04h: expected %08h under mask %08h, seen %08h", ahb_op_address[k], ahb_op_rdata[k],
                      ahb_op_mask[k], ahb_op_seen[k]));
@@ -724,6 +741,8 @@ module cromarty_mtc_tb;
         miss("hreadyout low or hresp high during fab reset");
       bus_data_phase <= 1'b0;
     end else if (fab_seen) begin
+      if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))
+        miss($sformatf("ahb_hreadyout %b, ahb_hresp %b", ahb_hreadyout, ahb_hresp));
       if (!bus_data_phase && (!ahb_hreadyout || ahb_hresp))
         miss("no transfer in its data phase, but no zero-wait OKAY");
       if (ahb_hready)
@@ -732,6 +751,8 @@ module cromarty_mtc_tb;
   end
 
   // RESETS
+  int expected_records = 0;   // local records the case waits for
+
   task automatic hold_reset(input int domain, input int edges);
     int seen;
     seen = 0;
@@ -793,9 +814,6 @@ module cromarty_mtc_tb;
     wait (core_rst_n && fab_rst_n && chain_rst_n && !core_in_reset && !fab_in_reset && !chain_in_reset);
   endtask
 
-  // EXPECTED RECORD COUNT
-  int expected_records = 0;
-
   task automatic wait_records(input int count);
     expected_records = count;
     forever begin
@@ -832,6 +850,8 @@ module cromarty_mtc_tb;
   endtask
 
   // RESET ACROSS AN AHB CROSSING
+  int sweep_response = -1;
+
   task automatic check_registers_after(input int mask, input int k, input int first_response);
     logic [31:0] data;
     int response;
@@ -875,8 +895,6 @@ module cromarty_mtc_tb;
       end
     end
   endtask
-
-  int sweep_response = -1;
 
   task automatic reset_sweep(input int mask, input int steps);
     realtime offset;
@@ -1281,7 +1299,8 @@ module cromarty_mtc_tb;
     chain_in_random ^= seed * 32'h85EB_CA6B;
     chain_out_random ^= seed * 32'hC2B2_AE35;
     reset_random ^= seed;
-    fab_phase = (next_random(reset_random) % 2500) * 0.001;
+    reset_random = next_random(reset_random);
+    fab_phase = (reset_random % 2500) * 0.001;
     $readmemh({case_dir, "/patches.hex"}, patch_mem);
     $readmemh({case_dir, "/weights.hex"}, weight_mem);
     $readmemh({case_dir, "/rq.hex"}, rq_mem);

@@ -63,6 +63,12 @@ Known weaknesses:
   350 ps.
 - drc runs on 120 of the die's 600 windows, as the sign-off command samples
   them.
+- Verilator, which runs the bench for sign-off (bench, gatesim, mutants),
+  has two states and gives a bit that nothing drives the value 0, so a
+  missing assignment of zero passes there. The four-state bench
+  (`make xbench`) shows such a bit at the ports, but runs only four of the
+  twelve bench runs (head, workload, reset, ahb), about 190 s each; the other
+  eight run in two states alone.
 
 ## Release 1.0
 
@@ -93,6 +99,7 @@ The figures come from run 17 unless a row names another run
 | clock-pin slew at TT, port register skew | 60 ps, 47.15 ps | 51.5 ps at TT; port registers within 19.5 ps at SS | run 17, signoff clocks |
 | scan chains | 16, no clock mixing, shift intact | chains start and end at their ports, `make scan-sim` passes on the final layout | run 17 |
 | no unknown control output after reset (four-state) | none | `make xcheck` passes | run 17 |
+| no unknown bit in a record, an AHB read or a control output, four-state bench runs head, workload, reset and ahb | none | `make xbench` passes; `make xbench-fault` (requant's zero multiple undriven) fails in head | make test |
 | reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 17 |
 | gate-level simulation | every bench run passes | passes on the synthesized and final netlists (24 items) | run 17, signoff gatesim |
 | RTL against netlist, register by register | every register | pass (48 of 55,805 compare points on 20,000 random cycles) | run 17, signoff rtl |
@@ -133,7 +140,7 @@ required: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and the four-state check beside synthesis through placement, then the flow checks, `signoff run --early`, the floorplan, feed-point, SLVT and reset-alignment checks and the scan shift simulation, each with its fault case |
+| `make test` | the test command: sign-off on the sources (lock, design, bench, coverage, mutants) and the four-state checks (after reset, and four runs of the bench) beside synthesis through placement, then the flow checks, `signoff run --early`, the floorplan, feed-point, SLVT and reset-alignment checks and the scan shift simulation, each with its fault case |
 | `make signoff` | the whole flow to GDS, the project's own checks on the result (`scripts/own_checks.sh`, the views and their Liberty and abutment checks among them) and `signoff run` with every check in both modes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco` | the timing ECO on the routed database as the `eco` variant, with the flow's final SPEF: threshold-voltage swaps to +10 ps of setup and to a slew of 288 ps, which keep every wire; where hold is short of +5 ps, or slew is still over 288 ps, hold buffers or a buffer for a net's farther loads, and then a new detailed route of the whole block from the guides (`flow/eco.tcl`, `flow/eco_route.tcl`). `make signoff` judges its layout, and `SIGNOFF_LAYOUT=base` the flow's own |
 | `make views` | the hand-off views of the layout that sign-off judges (`FINAL_ODB`, which follows `SIGNOFF_LAYOUT`, by default the ECO's) in `build/views`: GDS, LEF abstract, database, netlist, SPEF and Liberty at SS, TT and FF, SDC for func and shift |
@@ -142,6 +149,7 @@ required: only its SIGNOFF PASS counts as signed off.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow up to each stage, in `build/flow`; each stage saves its database and restarts from the last one |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make layout-png`, `make layout-png-final`, `make layout-png-units` | the layout picture of the placed database, of the final GDS, and of the cells coloured by unit |
-| `make clock-tree`, `make vt-share`, `make scan-sim`, `make xcheck`, `make reset-align`, `make power-sources` | the own checks one at a time; each has a `-fault` target that must see it fail |
+| `make clock-tree`, `make vt-share`, `make scan-sim`, `make xcheck`, `make xbench`, `make reset-align`, `make power-sources` | the own checks one at a time; each has a `-fault` target that must see it fail |
+| `make xbench` | the bench under Icarus Verilog in four states, runs head, workload, reset and ahb (`XBENCH_TESTS`): a bit that nothing drives or no reset sets is x there and fails a record, an AHB read or a control output, where Verilator's two states give it 0; `xbench-fault` leaves requant's zero multiple undriven and must see head fail |
 
 `build/` is not committed.
