@@ -67,8 +67,8 @@ Known weaknesses:
   has two states and gives a bit that nothing drives the value 0, so a
   missing assignment of zero passes there. The four-state bench
   (`make xbench`) shows such a bit at the ports, but runs only four of the
-  twelve bench runs (head, workload, reset, ahb), about 190 s each; the other
-  eight run in two states alone.
+  twelve bench runs (head, workload, reset, ahb), 74 to 212 s each in the
+  CI-like run on 8a7710d; the other eight run in two states alone.
 
 ## Release 1.0
 
@@ -99,7 +99,7 @@ The figures come from run 17 unless a row names another run
 | clock-pin slew at TT, port register skew | 60 ps, 47.15 ps | 51.5 ps at TT; port registers within 19.5 ps at SS | run 17, signoff clocks |
 | scan chains | 16, no clock mixing, shift intact | chains start and end at their ports, `make scan-sim` passes on the final layout | run 17 |
 | no unknown control output after reset (four-state) | none | `make xcheck` passes | run 17 |
-| no unknown bit in a record, an AHB read or a control output, four-state bench runs head, workload, reset and ahb | none | `make xbench` passes; `make xbench-fault` (requant's zero multiple undriven) fails in head | make test |
+| no unknown bit in a record, an AHB read or a control output, four-state bench runs head, workload, reset and ahb | none | `make xbench` passes; `make xbench-fault` (requant's zero multiple undriven) fails in head | make test, CI-like run on 8a7710d (`runs/xbench_8a7710d.txt`) |
 | reset assertion aligned to the clock | 2 plain flops after each synchronizer | `make reset-align` passes | run 17 |
 | gate-level simulation | every bench run passes | passes on the synthesized and final netlists (24 items) | run 17, signoff gatesim |
 | RTL against netlist, register by register | every register | pass (48 of 55,805 compare points on 20,000 random cycles) | run 17, signoff rtl |
