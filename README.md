@@ -21,6 +21,12 @@ run is recorded in `runs/run17_clean_signoff.rst`, with its verdict lines in
 `signoff run --release` on the same layout then also gave SIGNOFF PASS, 28
 checks passed, with the 14 recorded figures matching (`runs/run17_release.txt`).
 
+The bench changed after run 17: it now also builds under Icarus Verilog and
+reports a record, an AHB read or a control output with unknown bits, tests
+that never fire under Verilator's two states. On the changed bench, design,
+bench, coverage and mutants passed in `make test` (CI-like run on 8a7710d);
+gatesim has not been run on it.
+
 ## Status
 
 Every sign-off check passes on the ECO's layout: routing, drc (120 of the
